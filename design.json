@@ -1,0 +1,38 @@
+{
+  "top": "afe",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "afe_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fold +seed=1",
+      "+test=stall +seed=2",
+      "+test=full +seed=3",
+      "+test=errors +seed=4",
+      "+test=csr +seed=5",
+      "+test=reset_clk +seed=6",
+      "+test=reset_cfg +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=directed",
+      "+test=random +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/afe_ref_model.sv",
+  "macros": ["fakeram7_128x64", "fakeram7_256x32", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/afe_func.sdc", "constraints/afe_shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it and
+recomputing its budgets. Each finding below has a failing case, and the plan was fixed before the RTL. Runs are named
+by the testbench plusargs. ``make model`` runs the Murphi pipeline model.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 32-bit adds to 0x1004 and 0x1000 share one address-table entry (bits 39:3). The payload and metadata words
+       were full, so address bit 2 was kept nowhere. The RMW for 0x1004 went to 0x1000, and the fold could not tell
+       the two ops apart.
+     - high
+     - Natural alignment is required. The order field is one bit inside the block, and the freed metadata bit holds
+       address bit 2. A fold needs equal bit 2, and the RMW address is the word address with bit 2.
+     - ``+test=directed`` (32-bit ops at bytes 0 and 4 and 64-bit ops at byte 0 of one word, every ``rmw_data``
+       address, no fold across offsets, every response)
+   * - R2
+     - A miss took its op node and its tail from opposite banks of an alternating pair, so every miss wrote the same
+       bank, and reads were allowed only in the other. A stream of distinct addresses read nothing until the table
+       filled, then ran at 0.5 per cycle, with a first latency of about 73.
+     - high
+     - A miss writes the bank opposite the previous cycle's push, and every push reserves its tail in the bank
+       opposite the node it writes.
+     - ``+test=workload`` (rates at least 990 per 1,000, latency at most 9), ``+test=directed`` (two back-to-back
+       misses, both at 9)
+   * - R3
+     - Return credits were counted from the issue, three cycles after the pick that needs them. With 31
+       outstanding, four picks in a row made 35 against a 32-entry return queue, and with ``rsp_ready`` low three
+       returns were lost and their words hung. Counted from the pick, the loop at a 24-cycle bank is exactly 32
+       cycles, so one more stage would give 970 per 1,000.
+     - high
+     - The credit is taken at the pick and given back at the rebuild's pop, with 40 credits and a 40-entry return
+       queue. The loop is the bank latency plus about 8 cycles.
+     - ``+test=workload`` (bank at 24 cycles), ``+test=stall +seed=2`` (``rsp_ready`` low until every credit is used,
+       assertions that the queue never overflows and that at most 40 are outstanding)
+   * - R4
+     - After a short ``clk`` reset, slots were reused from a clean state while the bank still owed returns. A stale
+       return for slot 2 came 24 cycles after its issue, found a new slot 2 outstanding, gave its old value to
+       another word's ops and cleared that word's in-flight flag.
+     - high
+     - The bank's 32-cycle return bound is an integration requirement, ``rst_n`` stays low for at least 48 ``clk``
+       cycles, and returns are ignored in reset, so every owed return falls inside the reset.
+     - ``+test=reset_clk +seed=6`` (reset at the minimum length in mid-traffic, 40 RMWs outstanding, bank at its
+       32-cycle bound, every offset across a burst, responses against the model, DROP_COUNT checked)
+   * - R5
+     - An entry whose last RMW returned was freed in the cycle in which a request to its word was in lookup and hit
+       it. The push then wrote a freed entry and node, so the op was lost, landed on another word, or a node was
+       handed out twice.
+     - high
+     - The entry counts requests from the lookup (pending count) and is freed only with every count zero and no
+       RMW in flight, and never in a cycle in which the lookup hits it.
+     - ``+test=directed`` (arrival swept from 3 cycles before to 3 after the word's last pop), Murphi pipeline model
+       (``make model``)
+   * - R6
+     - Word A's next op was written into the window in the cycle in which A's rank-0 entry was picked. The new entry
+       kept rank 1 with no rank-0 entry ahead of it and never issued. Eight such events filled the window and
+       stopped issue.
+     - high
+     - Rank counts only the older entries of the word that stay after this cycle's pick.
+     - ``+test=directed`` (pick of A's head aligned with the write of its next op), ``+test=random +seed=9``
+       (assertion that every word in the window has exactly one rank-0 entry), Murphi pipeline model
+       (``make model``)
+   * - R7
+     - A latency figure taken as the largest latency of the run counted requests that waited behind their own word
+       or a low ready, so any run that reused addresses failed it, though the requirement bounds latency only
+       without contention.
+     - medium
+     - The figure covers uncontended requests only (word idle at acceptance, nothing withheld in flight). The
+       sustained run sends distinct addresses, and contention is tested in other runs.
+     - ``+test=workload``, ``+test=fold +seed=1`` (fold latencies as the specification states them)
+   * - R8
+     - Shown by reasoning, not by a case: a flop behind a closed clock gate would miss a synchronous reset.
+     - low
+     - Clock gates are forced open while their domain is in reset.
+     - four-state reset simulation (no control output unknown after reset)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Reset assertion was asynchronous but drove synchronous resets. With ``rst_n`` falling just before a ``clk``
+       edge, the synchroniser's output reached thousands of flops through a buffered net. Some ``rmw_data`` flops
+       saw the reset at that edge while ``rmw_valid`` still loaded the next RMW, so the bank took a corrupted RMW.
+       The same late change could cut a clock-gate pulse.
+     - high
+     - The synchroniser's output passes through two plain flops on its clock, and every synchronous reset and
+       clock-gate enable comes from the last one, so the assertion is clocked and timed.
+     - setup and hold of the reset net in sign-off, ``+test=reset_clk +seed=6``
+   * - C2
+     - Ops waiting for busy words filled the issue window and blocked a fresh word. Exchanges spread round-robin over
+       eight lock addresses, with the bank at 24 cycles, filled the 32-entry window by about cycle 50. A request to a
+       fresh word then waited about 20 cycles though it was uncontended.
+     - medium
+     - The last four free window entries are kept for words with no op in the window and no RMW in flight, and the
+       read scheduler gives those words priority.
+     - ``+test=full +seed=3``
+   * - C3
+     - A ``clk`` reset during every second counter read gave a false acknowledge or hung the register port. After one
+       read both toggles were 1, the second read set the request toggle to 0, and the reset cleared the acknowledge
+       toggle to 0, which looked like the answer.
+     - high
+     - ``rst_n`` is synchronised into ``cfg_clk`` with asynchronous assertion. While it is seen, the ``cfg_clk`` side
+       holds its request toggle at 0 and ignores acknowledges, and it sends a waiting read again after the release.
+     - ``+test=reset_both +seed=8``
+   * - C4
+     - The request and acknowledge rule of the register port was open. With a master that keeps ``csr_req`` high for
+       back-to-back writes, a four-phase reading of the rule lost the second write.
+     - medium
+     - ``csr_ack`` is high for one cycle per access, the request fields are held until then, and ``csr_req`` high in
+       the next cycle starts a new access.
+     - ``+test=csr +seed=5``

@@ -1,0 +1,629 @@
+=========================
+Babusar-AFE specification
+=========================
+
+Babusar-AFE is the atomic front end of one L2 slice. It takes relaxed and ordered atomics from the slice's tag
+pipeline, keeps them in order per 8-byte word, folds runs of relaxed commutative updates to one word into a single
+read-modify-write (RMW) for the data bank, and rebuilds the return value of every atomic when the bank sends back the
+old value. The block is flat, on ASAP7, with 12 SRAM macros and about 50,000 instances, and closes at 800 MHz at SS
+(0.63 V, 100 C).
+
+The top module and level are ``afe``. Ports, field layouts, handshakes and registers are specified in
+*Babusar-AFE interface*. This document covers the function, the pipeline, the physical plan and the budgets.
+
+Function
+========
+
+The block accepts one atomic, issues one RMW and sends one response per cycle. It is built from these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit (module)
+     - function
+     - storage
+   * - ``afe_ingress``
+     - request registers at the pins, 8-entry queue, credits
+     - flops
+   * - ``afe_address_table``
+     - 64 entries, each with word address (bits 39:3), head, tail, pending, queued and window counts and an
+       RMW-in-flight flag, and the 64-way compare
+     - flops
+   * - ``afe_sequence_queue``
+     - free lists of 512 nodes in two banks of 256, push, read scheduling, link chasing
+     - two payload and two metadata banks
+   * - ``afe_issue_window``
+     - ``WINDOW_ENTRIES`` entries (32, legal 24 to 48), dependency and age matrices, pick and fold
+     - flops
+   * - ``afe_combine``
+     - operand select, folded operand and prefixes, group slot write, RMW output queue
+     - group store
+   * - ``afe_return_path``
+     - return registers, 40-entry return queue, group slot read, return-value rebuild, response skid buffer
+     - group store, flops
+   * - ``afe_register_port``
+     - register port, merge enables, counters, clock-domain crossings
+     - flops
+   * - wrappers
+     - ``afe_payload_bank``, ``afe_metadata_bank``, ``afe_group_store``, ``afe_clock_gate``, ``afe_sync``,
+       ``afe_reset_sync``
+     - macros, cells
+
+Every request is looked up by its word address (bits 39:3). An address-table entry owns a sequence queue, a linked
+list of the ops to that word in arrival order. The read scheduler moves queue heads into the issue window, which picks
+ready heads out of arrival order across words and in order within a word. A pick becomes one RMW with a group slot
+that holds the tags and prefixes of its ops until the bank returns the old value.
+
+Pipeline and latency
+====================
+
+Latency is the number of ``clk`` edges from the edge that accepts a request (``req_valid`` sampled high) to the first
+edge at which ``rmw_valid`` of its RMW is high. A request is uncontended when its word had no op in the block at the
+edge that accepted it and no credit or ready was withheld during its flight. The uncontended latency is 9 and must
+not grow.
+
+We number the edges from the accepting edge E0. The work in the cycle that ends at each edge is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - edge
+     - stage
+     - work
+   * - E0
+     - accept
+     - request into the pin registers (the ingress queue is bypassed when empty)
+   * - E1
+     - lookup
+     - compare bits 39:3 with the 64 entries and with the op in the push stage, hit or allocate, a hit holds its
+       entry through the pending count
+   * - E2
+     - push
+     - table update, payload and metadata written at the macros
+   * - E3
+     - read select
+     - scheduler picks a head outside the push bank, read address at the macros
+   * - E4
+     - payload read
+     - macro clock-to-output, depth mux, wire to the window, window entry written
+   * - E5
+     - pick
+     - oldest ready entry and its fold lanes, return credit and output queue entry taken
+   * - E6
+     - operand
+     - lane operands from the window, word address from the table
+   * - E7
+     - fold
+     - folded operand and prefixes
+   * - E8
+     - issue
+     - RMW output queue entry at the pins and group slot written
+   * - E9
+     - bank
+     - ``rmw_valid`` is high, and the bank can take the RMW here
+
+The RMW register is loaded at E8, so E9 is the first edge at which ``rmw_valid`` is high, and the latency is
+E9 - E0 = 9 edges. There is no spare stage.
+
+The return side takes a return into the return registers and then the return queue, reads the group slot in the
+next cycle, rebuilds one response per cycle with one ALU, and sends it through a two-entry skid buffer at the
+``rsp_`` pins.
+
+The sustained workload run (plusargs containing ``workload``) prints ``FIGURE req_per_kcycle``,
+``FIGURE rmw_per_kcycle`` and ``FIGURE rsp_per_kcycle`` (transfers per 1,000 cycles over its steady window, each at
+least 990) and ``FIGURE latency_cycles`` (the largest latency among its uncontended requests, at most 9). It sends
+distinct addresses with every ready high and the bank at 24 cycles, so all of its requests are uncontended.
+Contention is tested in the other runs.
+
+Fold example
+------------
+
+Four relaxed 64-bit adds to one idle word, accepted at E0 to E3 with MERGE_EN at its reset value, every ready high
+and the bank at 24 cycles, behave as follows:
+
+* Op 0 is picked at E5, before op 1 reaches the window, so it issues alone with latency 9.
+* Ops 1 to 3 are read one at a time, at most one every second cycle, and are in the window long before op 0's
+  return.
+* They leave as one RMW of three ops. Its ``rmw_valid`` is first high at most 9 edges after the edge that takes op 0's
+  return, because the word's RMW-in-flight flag clears by the pop (4 edges) and pick to RMW takes 5 more.
+* Op 0 responds with folded = 0 and ops 1 to 3 with folded = 1. RMW_COUNT grows by 2 and FOLD_COUNT by 2.
+
+Ordering, folding and return values
+===================================
+
+The ordering rules are:
+
+* Ops to one word (equal bits 39:3) leave as RMWs in arrival order, and at most one RMW per word is in flight.
+  This holds across sizes and byte offsets within the word.
+* Responses for one word leave in arrival order, because one RMW per word is in flight, the return queue is
+  in order and a group's responses leave in op order.
+* Across words, RMWs and responses may leave in any order.
+* Acquire, release and acquire-release ops get no ordering against other words. They differ from relaxed ops only
+  in that they never fold.
+
+Inside the block the order field shrinks to one bit (ordered when the field is not 0), so the internal opcode is 6
+bits (operation 4, size 1, ordered 1).
+
+The window holds at most four ops of one word, with their rank (0 to 3) inside the word. Rank is the count of older
+entries of the same word. An entry written in the cycle of a pick of its word counts only the entries that stay
+after that pick. An entry is ready when it has rank 0 and its word has no RMW in flight.
+
+The pick takes the oldest ready entry by the age matrix. Then ranks 1, 2 and 3 of the same word join as fold lanes,
+in rank order and without gaps, as long as each of them and the head:
+
+* is relaxed,
+* has an operation from 0 to 7 (add, and, or, xor, signed min, signed max, unsigned min, unsigned max),
+* has the same operation and size as the head and the same address bit 2,
+* has its operation's bit set in MERGE_EN at the pick.
+
+Exchange, compare-and-swap, the reserved operations 10 to 15 and every ordered op issue alone. Each entry keeps a bit,
+computed when it is written, that says whether it can fold onto the entry before it, so the lanes come from AND
+terms and no compare sits in the pick cycle. The pick at which a MERGE_EN write takes effect is given in
+*Babusar-AFE interface*, section Where requests meet.
+
+For a group of n ops with operands a0 to a(n-1) under operation f, and the old value V returned by the bank:
+
+.. math::
+
+   \text{operand} = f(a_0, \ldots, a_{n-1}), \qquad
+   p_k = f(a_0, \ldots, a_{k-1}), \qquad
+   r_0 = V, \qquad r_k = f(V, p_k) \quad (1 \le k \le n-1)
+
+Op k responds with r_k, which is the memory value just before op k had the ops been applied one by one. The group
+slot holds the tags of the ops in bits 63:0 and p_1 to p_3 in bits 255:64. For 32-bit ops the arithmetic is on bits
+31:0, the minimum and maximum compare 32-bit values, and every result is zero-extended. A single op (n = 1) sends its
+own operand and responds with V. A return with its error bit set gives every op of the group error = 1 and value 0.
+
+Sequence queues
+===============
+
+The queues share 512 nodes in two banks of 256. A node is one payload word (operand and compare value) and one
+metadata word (opcode, address bit 2, tag, link) at the same index of one bank. The rules are:
+
+* The tail of every queue is a reserved, empty node. A push writes its op into the tail node together with the
+  link to a newly reserved node, so every push is one write to one bank.
+* Every push reserves its new tail in the bank opposite the node it writes.
+* A miss writes its op into the bank opposite the previous cycle's push (either bank after a cycle without a push).
+  A stream of misses therefore alternates banks, and each node can be read in the cycle after its push.
+* A hit writes the bank of its word's reserved tail, so a hit can delay a read by one cycle.
+* The bank of a push is known one cycle ahead, and the read scheduler reads only the other bank in that cycle. A push
+  never lands in the bank being read.
+* A read moves the head op into the window and frees its node. The next read of the same word waits for the link,
+  so one word is read at most every second cycle, and not while the word has four ops in the window.
+* The read scheduler gives priority to words with no op in the window and no RMW in flight.
+* A push that finds no free node in the bank it needs waits in the ingress queue, like a miss on a full table.
+
+Issue window entries
+--------------------
+
+The last four free window entries are kept for words that have no op in the window and no RMW in flight. Ops of busy
+words then cannot fill the window, and a request to a fresh word issues in 9 cycles while other words wait on their
+returns. An older op that becomes ready takes the pick first and delays it by one cycle per such pick.
+
+Address table
+=============
+
+An entry is allocated on a miss and holds its word until it is freed. It is freed only when its pending, queued and
+window counts are all zero and its word has no RMW in flight, and never in a cycle in which the lookup hits it. Its
+reserved tail node returns to the free list with it. The pending count covers a request from lookup to push, so an
+entry cannot be freed under a request that has already matched it. When all 64 entries are in use, a request that
+misses waits in the ingress queue and the requests behind it wait too.
+
+Flow control and credits
+========================
+
+The pick needs a free RMW output queue entry and one of 40 return credits, and takes both.
+
+The RMW output queue has six entries at the pins and is held by credits, so ``rmw_ready`` reaches only flops. Six
+entries cover the loop from a pick to the pick that reuses its entry (four cycles to the bank, one for the
+``rmw_ready`` flop and one to return the entry).
+
+A return credit is taken at the pick and given back when the rebuild pops the return. Its loop, with the bank
+latency L in cycles, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - pick to the bank taking the RMW (E5 to E9)
+     - 4
+   * - bank
+     - L
+   * - return register, return queue, group slot read, pop
+     - 4
+   * - total
+     - L + 8
+
+One pick per cycle needs one credit per cycle of the loop. At L = 24 (normal traffic) that is 32 credits. The 40
+credits sustain one RMW and one response per cycle up to L = 32, the bank's bound, and leave 8 cycles of margin at
+L = 24, enough for a register stage on the 200 um response path. With exactly 32 credits, one added stage would make
+the loop 33 cycles and the rate 32 in 33, about 970 per 1,000 cycles.
+
+The return queue has 40 entries, one per credit, so it can always take a return and ``ret_`` needs no ready. The
+group store has 128 slots, and at most 40 groups are live, so each of its two macros always has a free slot. The
+issue writes its slot in the macro that the rebuild is not reading in that cycle.
+
+The ingress queue holds 8 requests. A freed entry returns one ``req_credit`` pulse. When the address table or the
+node banks are full the ingress queue fills and credits stop.
+
+Clocks
+======
+
+``clk`` has a 1.25 ns period in function. ``cfg_clk`` has 10 ns and is asynchronous to ``clk``. In the shift mode both
+run at 10 ns. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both.
+
+MERGE_EN lives in the ``cfg_clk`` domain and the counters in the ``clk`` domain. The crossings are:
+
+* each MERGE_EN bit through its own two-flop ``afe_sync`` into ``clk``,
+* counter reads through a request toggle (``cfg_clk`` to ``clk``) and an acknowledge toggle (``clk`` to ``cfg_clk``),
+  each through a two-flop synchroniser, with a snapshot register in the ``clk`` domain that is stable while the
+  ``cfg_clk`` side reads it,
+* ``rst_n`` into the ``cfg_clk`` domain through its own ``afe_reset_sync``.
+
+A counter read goes as follows. The ``cfg_clk`` side registers the counter index and flips its request toggle. The
+``clk`` side sees its synchronised request differ from its acknowledge toggle, copies the counter into the snapshot
+and sets the acknowledge toggle equal to the request. The ``cfg_clk`` side sees the synchronised acknowledge equal its
+request toggle and returns the snapshot with ``csr_ack``.
+
+Resets
+======
+
+Both resets are asynchronous at their pins and active low. Each passes through an ``afe_reset_sync``, which holds two
+flops with asynchronous assertion and synchronous release (the only asynchronous-reset flops in the design), and then
+through two plain flops on the same clock. Every synchronous reset and every clock-gate term comes from the last of
+these plain flops, so the assertion is clocked and is timed in sign-off like any other net. Clock gates are forced
+open while their domain is in reset, so every gated flop sees its reset.
+
+Reset pipeline
+--------------
+
+In the ``clk`` domain, with ``rst_n`` falling between edges E-1 and E0 and rising between edges R-1 and R0:
+
+* E0 and E1 are normal edges. Transfers there complete as usual.
+* From E2 on every flop of the domain is in reset. Outputs are registered, so a transfer at E2 itself completes at
+  the far side, and from the cycle after E2 ``rmw_valid``, ``rsp_valid`` and ``req_credit`` are low.
+* Inputs sampled from E2 through R3 are ignored. Returns there are not counted.
+* R4 is the first normal edge. The eight start-up credits follow.
+
+The ``cfg_clk`` domain uses the same structure for ``cfg_rst_n``. A reset edge inside the synchroniser's setup window
+can be taken one edge later on silicon. The edges above hold in simulation.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 48 ``clk`` cycles. Two requirements run in parallel while it is low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - requirement
+     - ``clk`` cycles
+   * - the reset pipeline, up to E2 or one edge later on silicon, during which the bank can still take an RMW
+     - 3
+   * - the bank's bound on returning that RMW, so that its return falls inside the reset and is ignored
+     - 32
+   * - bank total
+     - 35
+   * - the ``cfg_clk`` side of the counter handshake sees the reset for three ``cfg_clk`` cycles, one to clear its
+       request toggle and two to flush its acknowledge synchroniser (30 ns)
+     - 24
+
+The larger, 35 cycles, is counted without the three edges that the release pipeline adds, and 48 cycles leave 13
+more. The ``clk`` side sees the cleared request toggle two ``clk`` edges after the ``cfg_clk`` side clears it, so its
+synchroniser is clean well before R4.
+
+``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles. The reset reaches every ``cfg_clk`` flop at the third
+edge after the fall, where the request toggle is cleared. The ``clk`` side returns its acknowledge toggle to 0 within
+that ``cfg_clk`` cycle, and two more edges flush the acknowledge synchroniser, so the handshake is clean at the
+fifth edge after the fall, four cycles on. The release pipeline holds the reset for three edges after the rise, which
+covers the last of these.
+
+Reset of one domain
+-------------------
+
+A ``clk`` reset alone drops every op in flight (ingress, queues, window, groups, return queue, responses), clears the
+counters and keeps MERGE_EN. Register accesses to MERGE_EN and unmapped addresses continue. A counter read waits while
+the ``cfg_clk`` side sees the ``clk`` reset. During that time the ``cfg_clk`` side holds its request toggle at 0 and
+ignores acknowledges, and after the release it sends the waiting read again as a new toggle.
+
+A ``cfg_clk`` reset alone returns MERGE_EN to 0xFF and keeps the counters. ``clk`` traffic continues, and the new
+MERGE_EN value reaches the picks through the synchronisers. ``csr_ack`` stays low in reset, an access pending when the
+reset asserts gets no acknowledge, and an access held across the release is served after it.
+
+Scan
+====
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. There are eight
+chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk``
+flops. The chains are stitched by location after placement. The flops inside ``afe_reset_sync`` have an asynchronous
+reset, and ASAP7 has no scan flop with one, so they stay off the chains.
+
+The RTL declares the scan ports and ties ``scan_out`` low until insertion. Clock gates are ``ICGx1_ASAP7_75t_R``
+cells behind ``afe_clock_gate``, with their test enable on ``scan_en``, so every gated flop is clocked in shift.
+
+Memories
+========
+
+The memory release withdraws ``fakeram_256x128`` and ``fakeram_256x64``, and the flow's setup step removes both from
+the macro list that it builds from the platform.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 27 10 15
+
+   * - logical array
+     - old macros
+     - new macros
+     - depth x width
+     - read-path slack at SS
+   * - payload bank 0 (operand, compare value)
+     - one ``fakeram_256x128``
+     - four ``fakeram7_128x64``, two deep by two wide
+     - 256 x 128
+     - to be measured
+   * - payload bank 1
+     - one ``fakeram_256x128``
+     - four ``fakeram7_128x64``, two deep by two wide
+     - 256 x 128
+     - to be measured
+   * - metadata bank 0 (opcode, address bit 2, tag, link)
+     - one ``fakeram7_256x32``
+     - unchanged
+     - 256 x 32
+     - to be measured
+   * - metadata bank 1
+     - one ``fakeram7_256x32``
+     - unchanged
+     - 256 x 32
+     - to be measured
+   * - group store (tags, prefixes)
+     - two ``fakeram7_64x256``
+     - unchanged
+     - 128 x 256
+     - to be measured
+
+That makes 12 macros. All are single-port with a one-cycle read. In a payload bank, address bit 7 selects the macro
+pair and a registered copy of it drives the depth mux, so a read still returns in the next cycle. In the group store,
+slot bit 6 selects the macro, and a write and a read in one cycle always use different macros.
+
+The metadata word holds opcode (6 bits: operation 4, size 1, ordered 1), address bit 2 (1), tag (16) and link (9),
+32 bits in all.
+
+The platform's models of these macros are stubs, so we write our own behavioural models. The platform has a typical
+view of each macro only, so sign-off derates the macros by 10%. Slack figures on these paths are estimates for that
+reason.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle with its long side north, and the core starts at 54% utilization of cells and macros. The
+first estimate of cell area is 10,500 um2 with scan flops. The macro area is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 8
+     - 2,889
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2
+     - 702
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - total
+     -
+     - 12
+     - 6,704
+
+The core area is (10,500 + 6,704) / 0.54 = 31,859 um2. With a width of twice the height, the height is
+sqrt(31,859 / 2) = 126.2 um, so we take a core of 253 x 126 um (31,878 um2, 54.0%). We redo this from the first
+synthesis count.
+
+Pins
+----
+
+The north edge carries the four data interfaces in the tag pipeline's order, west to east. Each group takes a share
+of the edge in proportion to its count. Its control pins sit at its west end, followed by the data bus with bit 0
+westmost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 15 25
+
+   * - group
+     - pins
+     - count
+     - share of the edge
+   * - ``ret_``
+     - ``ret_valid``, ``ret_data[71:0]``
+     - 73
+     - 13.6%
+   * - ``rmw_``
+     - ``rmw_valid``, ``rmw_ready``, ``rmw_data[179:0]``
+     - 182
+     - 34.0%
+   * - ``req_``
+     - ``req_valid``, ``req_credit``, ``req_data[191:0]``
+     - 194
+     - 36.3%
+   * - ``rsp_``
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data[83:0]``
+     - 86
+     - 16.1%
+   * - total
+     -
+     - 535
+     -
+
+The 535 pins sit about 0.47 um apart on average along the 253 um edge, alternating between M5 and M7.
+
+The west edge carries ``clk`` and ``rst_n`` at mid-height, ``cfg_clk``, ``cfg_rst_n`` and the ``csr_`` pins to the
+north, and the ``scan_`` pins to the south. The west pins beside the group store reach the core over it on M5 to M7.
+
+Macro placement
+---------------
+
+The macros are placed from the data flow:
+
+* The group store is two ``fakeram7_64x256`` stacked against the west edge from the south, pins facing east toward
+  the return path.
+* The payload and metadata banks form a south row east of the group store. Each payload bank is a two-by-two block
+  of ``fakeram7_128x64``, mirrored in pairs so that their pins face a common channel that holds the depth mux, with
+  its ``fakeram7_256x32`` beside it.
+* The ingress and address table sit under the ``req_`` pins, queue control between them and the banks, the window
+  above the banks, and combine and the RMW output queue under the ``rmw_`` pins.
+* The return queue and rebuild sit between the group store and the ``ret_`` pins, the response skid buffer at the
+  ``rsp_`` pins and the register port in the north-west.
+
+Clocking
+========
+
+The ``clk`` tree is built from its pin at mid-height on the west edge. The clock pins of the SRAM macros are sinks of
+the same tree as the registers, balanced with them, so the payload read in cycle 4 starts from a balanced edge. The
+clock gates sit in that tree. The ``cfg_clk`` tree is small and stays in the north-west with the register port.
+
+Power grid
+==========
+
+Standard cells get followpin rails on M1 and M2. Straps run on M8 and M9, with via stacks down to the rails and to the
+M4 power pins of the macros. Signals use M1 to M7, and M5 to M7 pass over the macros, which block M1 to M4.
+
+Static IR drop must be at most 2% on each rail. The analysis counts each macro at its full-activity power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - power each (mW)
+     - count
+     - total (mW)
+   * - ``fakeram7_128x64``
+     - 1.2
+     - 8
+     - 9.6
+   * - ``fakeram7_256x32``
+     - 1.0
+     - 2
+     - 2.0
+   * - ``fakeram7_64x256``
+     - 2.5
+     - 2
+     - 5.0
+   * - total
+     -
+     - 12
+     - 16.6
+
+These macro powers are estimates. The cell power comes from the activity of the sustained workload run.
+
+Size and timing budgets
+=======================
+
+Cells
+-----
+
+This is the first estimate at 32 window entries, in cells at synthesis. It will be replaced by the synthesis count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells
+   * - address table
+     - 11,500
+   * - issue window
+     - 10,500
+   * - combine
+     - 9,000
+   * - return path
+     - 7,500
+   * - sequence queue control
+     - 3,500
+   * - ingress
+     - 3,000
+   * - group control
+     - 3,000
+   * - RMW output queue
+     - 2,000
+   * - register port
+     - 1,500
+   * - total
+     - 51,500
+
+``WINDOW_ENTRIES`` moves about 500 cells an entry (330 in the window and the rest in the combine's operand select),
+and we set it from the first count. SLVT cells must be at most 25% of all cells, and LVT is the base. Scan, clock
+gates, 5% OCV and the uncertainty are included from the first placed run.
+
+Pick and fold
+-------------
+
+The pick and its fold lanes must fit in one cycle beside the 64-way compare, because each pick depends on the one
+before. Ranks and fold bits are computed when an entry is written, and the age matrix picks in one level of AND-OR.
+
+Payload read
+------------
+
+Cycle 4 has 1,250 - 40 = 1,210 ps. The macro's clock-to-output is 218 ps in its typical view, and 240 ps with the 10%
+derate. The remaining 970 ps must hold the depth mux, about 60 um of wire from the banks to the window, the
+window's write fan-out and the setup of the window flops.
+
+Ports
+-----
+
+Each interface is registered at its pins with nothing between pin and flop but a buffer. The time left inside the
+block is the period less the external delay and the 40 ps uncertainty. The external delays are listed in
+*Babusar-AFE interface*, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - external delay (ps)
+     - period (ps)
+     - left inside (ps)
+   * - ``req_`` (``req_credit`` too)
+     - 560
+     - 1,250
+     - 650
+   * - ``rmw_`` (``rmw_ready`` too)
+     - 500
+     - 1,250
+     - 710
+   * - ``ret_``
+     - 500
+     - 1,250
+     - 710
+   * - ``rsp_`` (``rsp_ready`` too)
+     - 625
+     - 1,250
+     - 585
+   * - ``csr_``
+     - 4,000
+     - 10,000
+     - 5,960
+   * - ``scan_`` in ``shift``
+     - 4,000
+     - 10,000
+     - 5,960
+
+Protocol model
+==============
+
+The results of model checking the ordering rules and the pipeline are added below.
