@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and
 recomputing its budgets. Each finding below has a failing case, and the plan was fixed before the RTL. Runs are named
-by the testbench plusargs. ``make model`` runs the Murphi pipeline model.
+by the testbench plusargs. ``make model`` runs the Murphi models of the messages and the pipeline.
 
 First review
 ============
@@ -131,3 +131,43 @@ Second review
      - ``csr_ack`` is high for one cycle per access, the request fields are held until then, and ``csr_req`` high in
        the next cycle starts a new access.
      - ``+test=csr +seed=5``
+
+Found by the protocol model
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Nothing stopped requests when the nodes ran out. A request to A and then two back-to-back requests to B left
+       the second push of B with no free node in the bank opposite its tail. At full size a sender streaming to a
+       few words with slow RMWs fills the 512 nodes in about 560 cycles, and the op is lost or a node is handed out
+       twice.
+     - high
+     - A request waits in the ingress queue, and credits stop, while either bank would have no free node after this
+       cycle's push.
+     - ``+test=full +seed=3`` (both banks nearly full, credits stop, traffic resumes), pipeline model variant 4
+   * - M2
+     - With the window count raised at the window write and the queued count lowered at the read select, a word
+       whose only op was in the payload read showed every count zero. Its entry was freed with the head naming the
+       node just read, and a miss to a new word could take the entry and carry the op under the wrong address.
+     - high
+     - The window count rises at the read select, so every op is counted in one count from lookup until its return
+       is queued.
+     - ``+test=directed`` (63 entries busy, a new word's lookup swept over the 6 cycles after a lone read), pipeline
+       model variant 3
+   * - M3
+     - ``req_credit`` can pulse on the two normal edges after ``rst_n`` falls. A sender that cleared its count at
+       the fall counted such a pulse, sent a request into the reset, and after the release held 9 credits against
+       8 ingress entries, so the ingress queue overflowed.
+     - high
+     - The sender holds its credit count at zero while ``rst_n`` is low and counts only the pulses after the
+       release.
+     - ``+test=reset_clk +seed=6`` (fall in each of the cycles around a freed entry, exactly 8 credits after the
+       release), message model variant 2

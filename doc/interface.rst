@@ -312,8 +312,9 @@ Requests
   credit. ``req_valid`` may be high in consecutive cycles.
 * The block has 8 ingress entries, and the sender may hold at most 8 credits. A request sent without a credit is a
   protocol error, and its outcome is undefined.
-* The sender clears its credit count when ``rst_n`` falls and counts no credit while ``rst_n`` is low. After the
-  ``clk`` domain leaves reset the block gives 8 credits in 8 consecutive cycles (see Reset at the ports).
+* The sender holds its credit count at zero for as long as ``rst_n`` is low and counts only the ``req_credit``
+  pulses that follow the release. A pulse can still come at E0 to E2 after the fall, and it is not a credit. After
+  the ``clk`` domain leaves reset the block gives 8 credits in 8 consecutive cycles (see Reset at the ports).
 
 RMW requests and responses
 --------------------------
@@ -443,8 +444,9 @@ address bits 39:3.
    * - address table full (64 words in use)
      - A request to a new word waits in the ingress queue, and the requests behind it wait too, in order. Credits stop
        until entries leave the queue. Nothing is lost.
-   * - nodes of a bank all in use
-     - As for a full address table.
+   * - a bank that would have no free sequence queue node after the current push
+     - As for a full address table. The stall condition is given in *Babusar-AFE specification*, section Flow
+       control and credits.
    * - a request to a word in the cycles around that word's last return
      - The request joins the word's entry or gets a new one, and is never lost or given to another word.
    * - issue window full
@@ -475,9 +477,11 @@ address bits 39:3.
      - Dropped, with no response and no other effect. DROP_COUNT grows by 1, and ERROR_COUNT does not, even with the
        error bit set.
    * - register access while ``rst_n`` is low
-     - MERGE_EN and unmapped addresses are served as usual. A counter read waits, is sent to the ``clk`` domain again
-       once the ``cfg_clk`` side sees the reset end (two ``cfg_clk`` edges after ``rst_n`` rises), and returns the
-       count since the reset.
+     - MERGE_EN and unmapped addresses are served as usual. The ``cfg_clk`` side resynchronises its view of the
+       ``clk`` reset, so a counter read whose snapshot was already taken can still complete at the first three
+       ``cfg_clk`` edges after ``rst_n`` falls, with a count from before the reset. From the third edge on, a counter
+       read waits, is sent to the ``clk`` domain again once the ``cfg_clk`` side sees the reset end (two ``cfg_clk``
+       edges after ``rst_n`` rises), and returns the count since the reset.
    * - register access while ``cfg_rst_n`` is low
      - No ``csr_ack`` from F2 on (see below). A write there is ignored. An access pending at F2 gets no
        ``csr_ack``. An access whose ``csr_req`` is held across the release is served after it.
@@ -504,7 +508,7 @@ in reset at the edges E2 to R3, and R4 is the first normal edge.
      - around the fall and while in reset
      - after the release
    * - ``req_credit``
-     - can be high at E0 to E2, low from the cycle after E2
+     - can be high at E0 to E2 and is not counted by the sender, low from the cycle after E2
      - high at the eight edges R5 to R12, then one pulse per freed entry
    * - ``req_valid``
      - a request taken at E0 or E1 is dropped with no response, and requests at E2 to R3 are ignored

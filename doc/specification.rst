@@ -77,11 +77,11 @@ We number the edges from the accepting edge E0. The work in the cycle that ends 
      - request into the pin registers (the ingress queue is bypassed when empty)
    * - E1
      - lookup
-     - compare bits 39:3 with the 64 entries and with the op in the push stage, hit or allocate, a hit holds its
-       entry through the pending count
+     - compare bits 39:3 with the 64 entries and with the op in the push stage, hit or allocate the entry, pending
+       count up
    * - E2
      - push
-     - table update, payload and metadata written at the macros
+     - head and tail written in the table, payload and metadata written at the macros
    * - E3
      - read select
      - scheduler picks a head outside the push bank, read address at the macros
@@ -126,8 +126,9 @@ and the bank at 24 cycles, behave as follows:
 * Op 0 is picked at E5, before op 1 reaches the window, so it issues alone with latency 9.
 * Ops 1 to 3 are read one at a time, at most one every second cycle, and are in the window long before op 0's
   return.
-* They leave as one RMW of three ops. Its ``rmw_valid`` is first high at most 9 edges after the edge that takes op 0's
-  return, because the word's RMW-in-flight flag clears by the pop (4 edges) and pick to RMW takes 5 more.
+* They leave as one RMW of three ops. Its ``rmw_valid`` is first high at most 6 edges after the edge that takes op 0's
+  return, because the word's RMW-in-flight flag clears at the next edge, when the return enters the return queue,
+  and pick to RMW takes 5 more.
 * Op 0 responds with folded = 0 and ops 1 to 3 with folded = 1. RMW_COUNT grows by 2 and FOLD_COUNT by 2.
 
 Ordering, folding and return values
@@ -137,8 +138,8 @@ The ordering rules are:
 
 * Ops to one word (equal bits 39:3) leave as RMWs in arrival order, and at most one RMW per word is in flight.
   This holds across sizes and byte offsets within the word.
-* Responses for one word leave in arrival order, because one RMW per word is in flight, the return queue is
-  in order and a group's responses leave in op order.
+* Responses for one word leave in arrival order. The next RMW of a word issues only after the return of the one
+  before has entered the return queue, the return queue is a FIFO, and a group's responses leave in op order.
 * Across words, RMWs and responses may leave in any order.
 * Acquire, release and acquire-release ops get no ordering against other words. They differ from relaxed ops only
   in that they never fold.
@@ -146,9 +147,10 @@ The ordering rules are:
 Inside the block the order field shrinks to one bit (ordered when the field is not 0), so the internal opcode is 6
 bits (operation 4, size 1, ordered 1).
 
-The window holds at most four ops of one word, with their rank (0 to 3) inside the word. Rank is the count of older
-entries of the same word. An entry written in the cycle of a pick of its word counts only the entries that stay
-after that pick. An entry is ready when it has rank 0 and its word has no RMW in flight.
+The window holds at most four ops of one word, with their rank (0 to 3) inside the word. Rank is the number of older
+entries of the word that are still waiting, and a pick lowers the rank of the word's remaining entries by its number
+of lanes. An entry written in the cycle of a pick of its word takes as its rank the number of waiting entries of the
+word that are not lanes of that pick. An entry is ready when it has rank 0 and its word has no RMW in flight.
 
 The pick takes the oldest ready entry by the age matrix. Then ranks 1, 2 and 3 of the same word join as fold lanes,
 in rank order and without gaps, as long as each of them and the head:
@@ -160,7 +162,8 @@ in rank order and without gaps, as long as each of them and the head:
 
 Exchange, compare-and-swap, the reserved operations 10 to 15 and every ordered op issue alone. Each entry keeps a bit,
 computed when it is written, that says whether it can fold onto the entry before it, so the lanes come from AND
-terms and no compare sits in the pick cycle. The pick at which a MERGE_EN write takes effect is given in
+terms and no compare sits in the pick cycle. The entry before it is the youngest waiting entry of its word that is
+not a lane of a pick in the same cycle. The pick at which a MERGE_EN write takes effect is given in
 *Babusar-AFE interface*, section Where requests meet.
 
 For a group of n ops with operands a0 to a(n-1) under operation f, and the old value V returned by the bank:
@@ -185,31 +188,65 @@ metadata word (opcode, address bit 2, tag, link) at the same index of one bank. 
 * The tail of every queue is a reserved, empty node. A push writes its op into the tail node together with the
   link to a newly reserved node, so every push is one write to one bank.
 * Every push reserves its new tail in the bank opposite the node it writes.
-* A miss writes its op into the bank opposite the previous cycle's push (either bank after a cycle without a push).
-  A stream of misses therefore alternates banks, and each node can be read in the cycle after its push.
-* A hit writes the bank of its word's reserved tail, so a hit can delay a read by one cycle.
+* A miss writes its op into the bank opposite the most recent push. A register holds the bank of that push, so cycles
+  without a push do not change it. A stream of misses therefore alternates banks, and each node can be read in the
+  cycle after its push. A miss takes two nodes, one from each bank.
+* A hit writes its op into its word's reserved tail and takes one node, the new tail, from the other bank. A hit can
+  delay a read by one cycle.
 * The bank of a push is known one cycle ahead, and the read scheduler reads only the other bank in that cycle. A push
   never lands in the bank being read.
-* A read moves the head op into the window and frees its node. The next read of the same word waits for the link,
-  so one word is read at most every second cycle, and not while the word has four ops in the window.
+* A read frees the head node at the end of the read select cycle, and the head takes the link at the end of the
+  payload read cycle, so the scheduler never reads one word in two consecutive cycles. A word is not read while its
+  window count is four.
 * The read scheduler gives priority to words with no op in the window and no RMW in flight.
-* A push that finds no free node in the bank it needs waits in the ingress queue, like a miss on a full table.
 
-Issue window entries
---------------------
+Issue window
+============
 
-The last four free window entries are kept for words that have no op in the window and no RMW in flight. Ops of busy
-words then cannot fill the window, and a request to a fresh word issues in 9 cycles while other words wait on their
-returns. An older op that becomes ready takes the pick first and delays it by one cycle per such pick.
+An entry is written at the end of the payload read cycle and waits until it is picked. The lanes of a pick stop
+counting for rank at the pick, but they stay allocated for one more cycle because the operand stage reads their
+operands from the window. They are freed at the end of the operand cycle.
+
+The room for a read is the number of entries that hold no waiting op, less one for an op in the payload read stage.
+Picked lanes count as room, since they are freed before the read's op is written. The last four entries of the room
+are kept for words that have no op in the window and no RMW in flight. A word whose window count is not zero, or
+that has an RMW in flight, is read only when the room is more than four. Ops of busy words then cannot fill the
+window, and a request to a fresh word issues in 9 cycles while other words wait on their returns. An older op that
+becomes ready takes the pick first and delays it by one cycle per such pick.
 
 Address table
 =============
 
-An entry is allocated on a miss and holds its word until it is freed. It is freed only when its pending, queued and
-window counts are all zero and its word has no RMW in flight, and never in a cycle in which the lookup hits it. Its
-reserved tail node returns to the free list with it. The pending count covers a request from lookup to push, so an
-entry cannot be freed under a request that has already matched it. When all 64 entries are in use, a request that
-misses waits in the ingress queue and the requests behind it wait too.
+A miss allocates an entry at the end of its lookup cycle, with its word address and a pending count of 1, so a
+request in the next cycle hits it. The push writes head and tail one cycle later. The lookup also compares with the
+op in the push stage, which it needs only to know the bank of its own push one cycle ahead.
+
+Each entry counts its ops through the pipeline, so every op is counted in one of these from its lookup until its
+return enters the return queue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - count
+     - up
+     - down
+   * - pending
+     - lookup (hit or allocate)
+     - push
+   * - queued
+     - push
+     - read select
+   * - window
+     - read select
+     - pick, by the number of lanes
+   * - RMW-in-flight flag
+     - set at the pick
+     - cleared when the return enters the return queue, through the table index kept beside the group slot
+
+An entry is freed at the end of a cycle in which its registered counts are all zero, its RMW-in-flight flag is clear
+and the lookup compare does not hit it. A lookup that hits the entry but stalls also keeps it. The reserved tail node
+returns to the free list with the entry.
 
 Flow control and credits
 ========================
@@ -220,8 +257,8 @@ The RMW output queue has six entries at the pins and is held by credits, so ``rm
 entries cover the loop from a pick to the pick that reuses its entry (four cycles to the bank, one for the
 ``rmw_ready`` flop and one to return the entry).
 
-A return credit is taken at the pick and given back when the rebuild pops the return. Its loop, with the bank
-latency L in cycles, is:
+The return queue is a FIFO. The rebuild pops a return, which gives its return credit back, and reads its group slot
+once. The slot is freed when that read completes. The loop of a return credit, with the bank latency L in cycles, is:
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +281,21 @@ L = 24, enough for a register stage on the 200 um response path. With exactly 32
 the loop 33 cycles and the rate 32 in 33, about 970 per 1,000 cycles.
 
 The return queue has 40 entries, one per credit, so it can always take a return and ``ret_`` needs no ready. The
-group store has 128 slots, and at most 40 groups are live, so each of its two macros always has a free slot. The
-issue writes its slot in the macro that the rebuild is not reading in that cycle.
+group store has 128 slots in two macros of 64, and the issue writes its slot in the macro that the rebuild is not
+reading in that cycle. A group holds its slot from the issue until the read of it completes. When a group issues, at
+most 39 other groups hold return credits, and at most one more, the one whose slot is being read, has given its
+credit back, so the other macro holds at most 39 live slots and always has a free one. Slots per macro at least
+equal to the return credits suffice.
 
-The ingress queue holds 8 requests. A freed entry returns one ``req_credit`` pulse. When the address table or the
-node banks are full the ingress queue fills and credits stop.
+The ingress queue holds 8 requests, and a freed entry returns one ``req_credit`` pulse. The request at the head of
+the ingress queue stalls in lookup, and the requests behind it wait in order, while:
+
+* it misses and all 64 address-table entries are valid, or
+* either bank would have no free node left after this cycle's push.
+
+The ingress queue then fills and credits stop. Nodes run out only when the sender keeps streaming to a few words
+whose RMWs are slow. The window takes at most four ops of a word per round trip to the bank, so about 560 cycles of
+one request per cycle to one word fill the 512 nodes.
 
 Clocks
 ======
@@ -626,4 +673,133 @@ block is the period less the external delay and the 40 ps uncertainty. The exter
 Protocol model
 ==============
 
-The results of model checking the ordering rules and the pipeline are added below.
+Two Murphi models in ``model/`` check the ordering and replay protocol. ``make model`` runs them outside CI through
+``model/run.sh``, which builds each with rumur and ``cc -O2 -mcx16``, runs it under a 300 s limit, and fails on an
+error, a failed build, a missing result or a time-out.
+
+* ``afe_messages.m`` holds the messages between the sender, the block and the data bank, including a ``clk`` domain
+  reset. A message that a state does not expect is an error.
+* ``afe_pipeline.m`` holds the pipeline from lookup to response, one rule firing per ``clk`` edge, with the address
+  table, the nodes in two banks, the issue window, the group slots and the credits. It has only the stalls and
+  bypasses that this specification states, and follows the rules of the sections above.
+
+The models check:
+
+* Ownership. At most one RMW per word is at the bank, no group slot is given out while busy, and no return comes for
+  a slot that is not outstanding. No node is reserved while in use, every full node is queued exactly once, and
+  every table entry owns one reserved tail. No entry is freed while an op, a count or an RMW refers to it, or in a cycle
+  in which the lookup hits it.
+* Data. Every response carries the value its op would have returned had the ops of its word been applied one by one
+  in request order, and a folded RMW holds only relaxed ops of one foldable operation. Memory equals that reference
+  when nothing is outstanding.
+* Order. Responses of one word leave in request order, and in the window every entry's rank equals the number of
+  older waiting entries of its word.
+* Deadlock. From every reachable state some continuation answers every outstanding op (rumur ``liveness``, AG EF).
+  This catches a stuck entry, a lost op, a leaked credit or slot and a return queue that cannot drain. It does not
+  prove that a fair scheduler always gets there.
+
+They run at the smallest sizes at which requests collide: 2 words and 3 outstanding ops (both symmetric), values
+modulo 3, a relaxed add (foldable) and an exchange, and in the message model an ordered add as well. The pipeline
+model has 2 table entries, 4 nodes (2 per bank), 3 window entries with at most 2 ops of a word, at most 2 lanes, 1
+reserved window entry, 2 group slots (one per macro), 2 return credits, 2 output queue entries and a 2-entry skid
+buffer. ``rmw_ready`` and ``rsp_ready`` can be low in any cycle, and the bank returns any RMW it holds in any cycle
+and order. The message model has 2 ingress entries, 2 return credits, 2 group slots, 2 lanes and one ``clk`` reset
+per run.
+
+Results of ``make model`` on this machine, 4 threads (rumur 2025.02.02):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - model
+     - states
+     - run time (s)
+     - result
+   * - ``afe_messages``
+     - 3,090,020
+     - 57 to 65
+     - no error, liveness holds
+   * - ``afe_pipeline``
+     - 1,711,368
+     - 177 to 204
+     - no error, liveness holds
+
+Most of the pipeline model's time is the liveness pass, which runs on one thread. It is the model close to the
+five-minute limit. With both readies held high it has 1,302,636 states and runs in 149 s, so the first cut if it
+grows is to hold ``rmw_ready`` high (``RMW_BACKPRESSURE``).
+
+The models leave out:
+
+* operand size, address bit 2 and its fold rule, compare values, the reserved operations, error returns and the drop
+  and error counters,
+* MERGE_EN and the register port (every foldable class is enabled),
+* ranks 2 and 3 and folds of 3 or 4 ops, because 3 window entries are the most that ran within five minutes. The rank
+  and fold-bit rules do not depend on the rank, but the larger sizes are not checked,
+* in the pipeline model, the ingress queue, ``req_credit`` and the reset, which the message model covers,
+* in the message model, cycle timing. The two normal edges after ``rst_n`` falls are any number of block actions,
+  and the 48-cycle minimum is "the reset ends only when the bank owes no return",
+* the bank's 32-cycle bound (the model bank holds an RMW for any time),
+* read scheduler policies other than the one modelled (a fresh word first, then the lowest table entry).
+
+Each model has a ``VARIANT`` constant, where 0 is the design and every other value breaks one rule.
+``bash model/run.sh --variants`` builds them all and fails if one passes. Each fails in under one second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 34
+
+   * - model
+     - variant
+     - rule broken
+     - error reported
+   * - ``afe_messages``
+     - 1
+     - reset released while the bank owes returns (review R4)
+     - return for a group slot not outstanding
+   * - ``afe_messages``
+     - 2
+     - sender clears its credit count at the fall of ``rst_n`` and then counts pulses
+     - request while the block is in reset
+   * - ``afe_pipeline``
+     - 1
+     - entry freed in a cycle in which the lookup hits it (review R5)
+     - push to a freed entry
+   * - ``afe_pipeline``
+     - 2
+     - rank counts an older entry picked in the same cycle (review R6)
+     - rank invariant
+   * - ``afe_pipeline``
+     - 3
+     - window count raised at the window write
+     - free of an entry with a queue
+   * - ``afe_pipeline``
+     - 4
+     - no stall for free nodes
+     - push finds no free node
+   * - ``afe_pipeline``
+     - 5
+     - window entries freed at the pick
+     - RMW built from a reused window entry
+
+Variant 2 of the message model and variants 3 and 4 of the pipeline model are the counterexamples that the models
+found before these rules were settled. Each is a case in the test plan.
+
+Test plan
+=========
+
+Runs are named by their testbench plusargs. The cases from the protocol model are:
+
+* Node exhaustion, in ``+test=full +seed=3``. Requests stream to one word and to a second one, with the bank held at
+  its 32-cycle bound and ``rsp_ready`` low at times, until both banks are nearly full. ``req_credit`` must stop, no
+  op may be lost, the responses must be correct and in order, and traffic must resume as nodes are freed. In the
+  model, a request to A and then two back-to-back requests to B left the second push of B with no free node.
+* Table-entry timing sweep, in ``+test=directed``. With 63 table entries busy, a lone request goes to word B, and a
+  request to a new word C reaches lookup in each of the 6 cycles after B's read. C must never take B's entry while
+  B's op is in flight, and every ``rmw_data`` address and every response is checked. In the model, with the window
+  count raised at the window write, B's only op was counted nowhere during its payload read and its entry was freed
+  under it.
+* Credit pulse at reset, in ``+test=reset_clk +seed=6``. ``rst_n`` falls in the cycle after an ingress entry frees,
+  so that a credit pulse falls on one of the two normal edges, and in each of the 3 cycles around it. After the
+  release the sender must get exactly 8 credits, and no request may be lost or accepted beyond the 8 ingress
+  entries. In the model, a sender that counted such a pulse held 9 credits against 8 entries after the release.
