@@ -1,0 +1,339 @@
+// Per-address sequence queues in two banks, with free lists, push, read scheduling and link chasing.
+module afe_sequence_queue
+  import afe_pkg::*;
+#(
+  parameter int WINDOW_ENTRIES = 24
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  // lookup
+  input  logic        lookup_valid,
+  input  request_t    lookup_request,
+  output logic        node_available,
+  output logic [7:0]  free_node [2],
+  input  logic [1:0]  node_taken,
+
+  // push stage
+  input  logic        push_valid,
+  input  logic        push_bank,
+  input  logic [7:0]  push_node,
+  input  logic [8:0]  push_link,
+  input  logic        push_allocated,
+  input  logic        tail_release_valid,
+  input  logic [8:0]  tail_release_node,
+
+  // read scheduling
+  input  logic [63:0] entry_readable,
+  input  logic [63:0] entry_fresh,
+  input  logic [63:0] entry_new,
+  input  logic [8:0]  entry_head [ADDRESS_ENTRIES],
+  output logic [63:0] read_grant,
+  input  logic [2:0]  window_freed,
+
+  // read data: link to the table, op to the window
+  output logic        link_valid,
+  output logic [5:0]  link_entry,
+  output logic [8:0]  link_node,
+  output signature_t  link_signature,
+  output logic        window_write,
+  output logic [5:0]  window_entry,
+  output request_t    window_request
+);
+
+  localparam int OCCUPANCY_BITS = $clog2(WINDOW_ENTRIES + 1);
+
+  // FREE NODE LISTS
+  // Each bank keeps a bit per free node and a short queue of nodes found ahead of use,
+  // so the lookup always sees a free node in each bank.
+  logic         free_bits [2][256];
+  logic [7:0]   spare_node [2][4];
+  logic [1:0]   spare_write [2];
+  logic [1:0]   spare_read [2];
+  logic [2:0]   spare_count [2];
+  logic         release_node_valid;
+  logic [8:0]   release_node;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : free_lists
+    logic [255:0] free_vector;
+    logic [8:0]   found;
+    logic         refill;
+
+    always_comb begin
+      for (int j = 0; j < 256; j++)
+        free_vector[j] = free_bits[bank][j];
+      found = first_set(free_vector);
+    end
+
+    assign refill = spare_count[bank] < 3'd3 && found[8];
+    assign free_node[bank] = spare_node[bank][spare_read[bank]];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        for (int j = 0; j < 256; j++)
+          free_bits[bank][j] <= 1'b1;
+        spare_write[bank] <= 2'd0;
+        spare_read[bank] <= 2'd0;
+        spare_count[bank] <= 3'd0;
+      end else begin
+        for (int j = 0; j < 256; j++) begin
+          if (refill && found[7:0] == 8'(j))
+            free_bits[bank][j] <= 1'b0;
+          else if ((release_node_valid && release_node == {1'(bank), 8'(j)})
+                   || (tail_release_valid && tail_release_node == {1'(bank), 8'(j)}))
+            free_bits[bank][j] <= 1'b1;
+        end
+        if (refill) begin
+          spare_node[bank][spare_write[bank]] <= found[7:0];
+          spare_write[bank] <= spare_write[bank] + 2'd1;
+        end
+        if (node_taken[bank])
+          spare_read[bank] <= spare_read[bank] + 2'd1;
+        spare_count[bank] <= spare_count[bank] + {2'd0, refill} - {2'd0, node_taken[bank]};
+      end
+    end
+
+    // No node is taken from an empty list or freed twice.
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(node_taken[bank] && spare_count[bank] == 3'd0));
+        if (release_node_valid && release_node[8] == 1'(bank))
+          assert (!free_bits[bank][release_node[7:0]]);
+        if (tail_release_valid && tail_release_node[8] == 1'(bank))
+          assert (!free_bits[bank][tail_release_node[7:0]]);
+        assert (!(release_node_valid && tail_release_valid && release_node == tail_release_node));
+      end
+    end
+  end
+
+  assign node_available = spare_count[0] != 3'd0 && spare_count[1] != 3'd0;
+
+  // PUSH DATA
+  request_t push_request;
+  logic     push_data_clk;
+
+  afe_clock_gate push_gate (
+    .clk         (clk),
+    .enable      (reset || lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (push_data_clk)
+  );
+
+  always_ff @(posedge push_data_clk) begin
+    push_request <= lookup_request;
+  end
+
+  // NEW ADDRESS COPY
+  // The op of a new address is taken into the window from this copy of its push rather than
+  // from its bank, so a hit pushing into the same bank never delays it.
+  request_t new_request;
+  logic [8:0] new_link;
+  logic       new_copy_clk;
+
+  afe_clock_gate new_copy_gate (
+    .clk         (clk),
+    .enable      (reset || (push_valid && push_allocated)),
+    .test_enable (scan_en),
+    .gated_clk   (new_copy_clk)
+  );
+
+  always_ff @(posedge new_copy_clk) begin
+    new_request <= push_request;
+    new_link <= push_link;
+  end
+
+  // READ SCHEDULER
+  // The address allocated by the last push is read first, from the copy. Then fresh addresses
+  // (no op in the window, no RMW in flight), which may use the last four window entries, then
+  // all others; round-robin order inside each class.
+  logic [OCCUPANCY_BITS-1:0] occupancy;       // window entries used or being read, frees one cycle late
+  logic [63:0]  eligible;
+  logic [63:0]  new_requests;
+  logic [63:0]  fresh_requests;
+  logic [63:0]  other_requests;
+  logic [63:0]  requests;
+  logic [63:0]  priority_mask;
+  logic [8:0]   masked_first;
+  logic [8:0]   any_first;
+  logic [5:0]   grant_index;
+  logic         read_valid;
+  logic         read_bypass;
+  logic [8:0]   read_node;
+  logic         fresh_allowed;
+  logic         other_allowed;
+
+  assign fresh_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES);
+  assign other_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES - FAIR_RESERVE);
+
+  always_comb begin
+    for (int i = 0; i < ADDRESS_ENTRIES; i++)
+      eligible[i] = entry_readable[i] && !(push_valid && entry_head[i][8] == push_bank);
+    new_requests = entry_readable & entry_new & {64{fresh_allowed}};
+    fresh_requests = eligible & entry_fresh & {64{fresh_allowed}};
+    other_requests = eligible & {64{other_allowed}};
+    if (new_requests != 64'd0)
+      requests = new_requests;
+    else if (fresh_requests != 64'd0)
+      requests = fresh_requests;
+    else
+      requests = other_requests;
+    masked_first = first_set({192'd0, requests & priority_mask});
+    any_first = first_set({192'd0, requests});
+    grant_index = masked_first[8] ? masked_first[5:0] : any_first[5:0];
+    read_valid = any_first[8];
+    read_bypass = new_requests != 64'd0;
+    for (int i = 0; i < ADDRESS_ENTRIES; i++)
+      read_grant[i] = read_valid && grant_index == 6'(i);
+    read_node = entry_head[grant_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      priority_mask <= '1;
+      occupancy <= '0;
+    end else begin
+      if (read_valid) begin
+        for (int i = 0; i < ADDRESS_ENTRIES; i++)
+          priority_mask[i] <= i > int'(grant_index);
+      end
+      occupancy <= occupancy + OCCUPANCY_BITS'(read_valid) - OCCUPANCY_BITS'(window_freed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (occupancy <= OCCUPANCY_BITS'(WINDOW_ENTRIES));
+  end
+
+  // BANKS
+  // The push bank is known a cycle ahead and the scheduler reads only the other bank.
+  logic         read_stage_valid;
+  logic         read_stage_bypass;
+  request_t     bypass_request;
+  logic [8:0]   bypass_link;
+  logic         bypass_clk;
+  logic         read_stage_bank;
+  logic [5:0]   read_stage_entry;
+  logic [8:0]   read_stage_node;
+  logic [127:0] payload_read [2];
+  logic [31:0]  metadata_read [2];
+  metadata_t    push_metadata;
+
+  assign push_metadata.link = push_link;
+  assign push_metadata.tag = push_request.tag;
+  assign push_metadata.bit2 = push_request.bit2;
+  assign push_metadata.ordered = push_request.ordered;
+  assign push_metadata.size = push_request.size;
+  assign push_metadata.operation = push_request.operation;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    logic       push_here;
+    logic       read_here;
+    logic       enable;
+    logic [7:0] address;
+
+    assign push_here = push_valid && push_bank == 1'(bank);
+    assign read_here = read_valid && !read_bypass && read_node[8] == 1'(bank);
+    assign enable = push_here || read_here;
+    assign address = push_here ? push_node : read_node[7:0];
+
+    always_ff @(posedge clk) begin
+      if (!reset)
+        assert (!(push_here && read_here));
+    end
+
+    afe_payload_bank payload (
+      .clk   (clk),
+      .ce    (enable),
+      .we    (push_here),
+      .addr  (address),
+      .wdata ({push_request.compare, push_request.operand}),
+      .rdata (payload_read[bank])
+    );
+
+    afe_metadata_bank metadata (
+      .clk   (clk),
+      .ce    (enable),
+      .we    (push_here),
+      .addr  (address),
+      .wdata (push_metadata),
+      .rdata (metadata_read[bank])
+    );
+  end
+
+  // READ STAGE
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_stage_valid <= 1'b0;
+    else
+      read_stage_valid <= read_valid;
+  end
+
+  afe_clock_gate bypass_gate (
+    .clk         (clk),
+    .enable      (reset || read_bypass),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_request <= new_request;
+    bypass_link <= new_link;
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage_bypass <= read_bypass;
+    read_stage_bank <= read_node[8];
+    read_stage_entry <= grant_index;
+    read_stage_node <= read_node;
+  end
+
+  // The read node is free once its data is out of the macro.
+  assign release_node_valid = read_stage_valid;
+  assign release_node = read_stage_node;
+
+  // READ DATA
+  metadata_t    bank_metadata;
+  logic [127:0] bank_payload;
+  metadata_t    read_metadata;
+  logic [127:0] read_payload;
+
+  assign bank_metadata = read_stage_bank ? metadata_read[1] : metadata_read[0];
+  assign bank_payload = read_stage_bank ? payload_read[1] : payload_read[0];
+
+  always_comb begin
+    if (read_stage_bypass) begin
+      read_metadata.link = bypass_link;
+      read_metadata.tag = bypass_request.tag;
+      read_metadata.bit2 = bypass_request.bit2;
+      read_metadata.ordered = bypass_request.ordered;
+      read_metadata.size = bypass_request.size;
+      read_metadata.operation = bypass_request.operation;
+      read_payload = {bypass_request.compare, bypass_request.operand};
+    end else begin
+      read_metadata = bank_metadata;
+      read_payload = bank_payload;
+    end
+  end
+
+  assign link_valid = read_stage_valid;
+  assign link_entry = read_stage_entry;
+  assign link_node = read_metadata.link;
+  assign link_signature.foldable = is_foldable(read_metadata.operation, read_metadata.ordered);
+  assign link_signature.bit2 = read_metadata.bit2;
+  assign link_signature.size = read_metadata.size;
+  assign link_signature.operation = read_metadata.operation;
+
+  assign window_write = read_stage_valid;
+  assign window_entry = read_stage_entry;
+  assign window_request.word_address = '0;
+  assign window_request.bit2 = read_metadata.bit2;
+  assign window_request.ordered = read_metadata.ordered;
+  assign window_request.size = read_metadata.size;
+  assign window_request.operation = read_metadata.operation;
+  assign window_request.tag = read_metadata.tag;
+  assign window_request.operand = read_payload[63:0];
+  assign window_request.compare = read_payload[127:64];
+
+endmodule
