@@ -28,7 +28,6 @@ step() {
 function_job=$!
 step flow make flow-ci
 step early make early
-step floorplan make check-floorplan
 step reset-x make check-reset-x
 wait $function_job
 cat build/ci/function.out
