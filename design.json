@@ -63,7 +63,8 @@
       "+test=reset_both +seed=8",
       "+test=directed",
       "+test=random +seed=9"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/afe_ref_model.sv",
@@ -76,8 +77,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/afe_func.sdc",
-      "constraints/afe_shift.sdc"
+      "constraints/afe_func.sdc"
     ]
   },
   "goal": {

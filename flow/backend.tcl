@@ -1,0 +1,167 @@
+# CORNERS
+# Clock tree, routing and ECO time SS and FF together. The macros have a typical view only, which
+# stands in both corners, and the SDC derates it.
+set corners {slow fast}
+set corner_process {slow SS fast FF}
+
+# Clock buffers and wire
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin_ps 15
+set groute_wns_floor_ps -50
+# Setup repair on global-route parasitics managed about seven moves a minute at 53,000 cells, so it
+# takes the worst tenth of the failing endpoints. The tree stage has repaired them all on placement.
+set groute_tns_percent 10
+set groute_hold_floor_ps -10
+set layer_adjustment 0.25
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+proc corner_library_files {corner} {
+  global lib_dir corner_process rvt_seq_lib rvt_buffer_lib
+  set process [dict get $corner_process $corner]
+  set names {}
+  foreach vt {LVT SLVT} { lappend names {*}[corner_libs $vt] }
+  lappend names [file tail $rvt_seq_lib] [file tail $rvt_buffer_lib]
+  set files {}
+  foreach name $names {
+    set path $lib_dir/[string map [list _SS_ _${process}_] $name]
+    if {![file exists $path]} { set path $path.gz }
+    if {![file exists $path]} { error "no Liberty for $name at $process" }
+    lappend files $path
+  }
+  lappend files {*}[lindex [macro_views] 1]
+  return $files
+}
+
+# A session with one corner loaded serves the hand-off views.
+proc read_corner_libraries {{only {}}} {
+  set names [expr {[llength $only] ? $only : $::corners}]
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners {*}$names
+  foreach corner $names {
+    foreach lib [corner_library_files $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+proc load_stage {odb {only {}}} {
+  read_corner_libraries $only
+  read_db $odb
+}
+
+# The platform's clock wire (51 ohm/um) is far above the layer that the tree is routed on.
+proc apply_rc {} {
+  set_rc
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Port budgets count from the registers' mean clock arrival once the tree exists.
+proc read_flow_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::flow_sdc
+}
+
+proc set_layers {} {
+  global min_routing_layer max_routing_layer clock_routing_layers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
+}
+
+proc stage_input {default} {
+  if {[info exists ::env(STAGE_INPUT)]} { return $::env(STAGE_INPUT) }
+  return $::build_dir/$default
+}
+
+# REPORTS
+proc time_ps {value} {
+  return [format %.1f [expr {$value > 1e29 || $value < -1e29 ? 0.0 : $value}]]
+}
+
+proc cell_counts {} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [list $cells $slvt $area]
+}
+
+# One line a figure, so that the run table can be filled from it.
+proc stage_report {name {extra {}}} {
+  global report_dir corners
+  set lines {}
+  foreach corner $corners {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    lappend lines [format "%-24s %s" "setup_wns_ps.$corner" [time_ps [sta::worst_slack -scene $corner -max]]]
+    lappend lines [format "%-24s %s" "setup_tns_ps.$corner" [time_ps [sta::total_negative_slack -scene $corner -max]]]
+    lappend lines [format "%-24s %s" "hold_wns_ps.$corner" [time_ps [sta::worst_slack -scene $corner -min]]]
+    lappend lines [format "%-24s %s" "hold_tns_ps.$corner" [time_ps [sta::total_negative_slack -scene $corner -min]]]
+  }
+  lassign [cell_counts] cells slvt area
+  lappend lines [format "%-24s %d" cells $cells]
+  lappend lines [format "%-24s %.1f" slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]]
+  lappend lines [format "%-24s %.1f" cell_area_um2 $area]
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  lappend lines [format "%-24s %.1f" utilization_pct [expr {100.0 * ($area + $macro_area) / $core_area}]]
+  foreach {key value} $extra { lappend lines [format "%-24s %s" $key $value] }
+
+  set handle [open $report_dir/$name.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "$name:\n[join $lines \n]"
+
+  set paths $report_dir/${name}_paths.txt
+  file delete $paths
+  foreach {corner delay} {slow max fast min} {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    report_checks -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 20 -format end >> $paths
+    report_checks -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1 \
+      -fields {slew cap fanout} -digits 1 >> $paths
+  }
+  report_clock_skew -digits 1 >> $paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $paths
+}
+
+# The router's own table ends in a line of totals, whose last figure is the overflow. An incremental
+# route prints no table, but like a full one it stops with an error when it ends congested.
+proc routed_overflow {command} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    write_db $::build_dir/5_2_groute-failed.odb
+    error "global route: $message"
+  }
+  set totals [regexp -all -inline -line {^Total\s.*$} $log]
+  if {[llength $totals]} { return [lindex [lindex $totals end] end] }
+  if {[string match *-end_incremental* $command]} { return 0 }
+  error "global route: no congestion table in its output"
+}
+
+# Fill, decap and tap cells stay out of the netlists.
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend names [$master getName] }
+    }
+  }
+  return $names
+}

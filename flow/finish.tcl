@@ -1,0 +1,48 @@
+source flow/load.tcl
+source flow/backend.tcl
+
+load_stage [stage_input 5_3_droute.odb]
+apply_rc
+read_flow_constraints
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/finish_grid_$net.txt
+}
+
+# CHECKS
+# The router's checker runs again because the decap cells carry M1 shapes of their own.
+set unrouted [unrouted_nets]
+if {$unrouted} { error "finish: $unrouted nets without wires" }
+drt::check_drc -output_file $report_dir/finish_drc.rpt
+set handle [open $report_dir/finish_drc.rpt]
+set drc_markers [llength [regexp -all -inline -line {^\s*violation type:.*$} [read $handle]]]
+close $handle
+set antennas [check_antennas -report_file $report_dir/finish_antennas.txt]
+
+# DATABASE AND VIEWS
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# The GDS is streamed with the LEFs that this database was made with.
+set lefs [concat [list $tech_lef] $cell_lefs [lindex [macro_views] 0]]
+set handle [open $build_dir/6_final.lefs w]
+puts $handle [join [lmap lef $lefs {file normalize $lef}] \n]
+close $handle
+
+# LAYOUT PICTURE
+exec klayout -zz -rd def_file=$build_dir/6_final.def -rd png=$report_dir/route.png \
+  -rd width=1600 -rd height=820 -rd lefs=[join [lmap lef $lefs {file tail $lef}]] -r flow/layout_image.py
+
+# TIMING ON EXTRACTED PARASITICS
+extract_and_annotate $build_dir/6_final.spef
+stage_report finish [list drc_markers $drc_markers antenna_violations $antennas unrouted_nets $unrouted]

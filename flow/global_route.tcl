@@ -1,0 +1,52 @@
+source flow/load.tcl
+source flow/backend.tcl
+
+load_stage [stage_input 5_1_cts.odb]
+apply_rc
+estimate_parasitics -placement
+read_flow_constraints
+restrict_cells
+set_layers
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+pin_access
+set overflow [routed_overflow {global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose}]
+estimate_parasitics -global_routing
+stage_report groute_before_repair [list overflow $overflow]
+
+# REPAIR ON GLOBAL ROUTES
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt}]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $groute_tns_percent -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt}]
+
+# ANTENNAS
+antenna_repair
+check_antennas -report_file $report_dir/groute_antennas.txt
+
+# GATE
+# Detailed routing is most of the run time, so it starts only from a database that nearly meets timing.
+estimate_parasitics -global_routing
+stage_report groute [list overflow $overflow]
+
+set misses {}
+foreach corner $corners {
+  set setup [sta::worst_slack -scene $corner -max]
+  set hold [sta::worst_slack -scene $corner -min]
+  if {$setup < $groute_wns_floor_ps} { lappend misses "setup $setup ps at $corner" }
+  if {$hold < $groute_hold_floor_ps} { lappend misses "hold $hold ps at $corner" }
+}
+if {[llength $misses]} {
+  write_db $build_dir/5_2_groute-failed.odb
+  error "groute: [join $misses {, }]; written as 5_2_groute-failed.odb, detailed routing not started"
+}
+
+write_db $build_dir/5_2_groute.odb
