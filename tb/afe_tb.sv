@@ -1204,7 +1204,7 @@ module afe_tb;
   always @(posedge cfg_clk) cfg_edge();
   always @(negedge cfg_clk) cfg_drive();
 
-  // TEST HELPERS
+  // TEST TASKS
   task automatic step();
     @(posedge clk);
     #(period_ns / 4.0);
@@ -1543,6 +1543,11 @@ module afe_tb;
     drain();
   endtask
 
+  function automatic void reseed(input int value);
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(value + 1) * 64'hBF58_476D_1CE4_E5B9);
+    for (int i = 0; i < 10; i++) void'(rand64());
+  endfunction
+
   task automatic test_stall();
     bank_latency_min = 16;
     bank_latency_max = 32;
@@ -1626,6 +1631,21 @@ module afe_tb;
       end
     end
     wait_sent();
+    drain();
+
+    // window full of fold chains on twelve words with rmw_ready toggling, so that every entry holds lanes
+    rmw_ready_percent = 60;
+    for (int i = 0; i < 360; i++) begin
+      request_t r;
+      r = make_request(hot_word(60 + i % 12), 1'((i % 12) % 2), 1'((i % 12) % 3 == 0), 4'((i % 12) % 8), 2'd0);
+      if (i % 17 == 9)
+        r.order = 2'd1;
+      send_queue.push_back(r);
+      if (i % 45 == 44)
+        send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, OP_XCHG, 2'd0));
+    end
+    wait_sent();
+    rmw_ready_percent = 100;
     drain();
 
     // exchanges round robin over eight words, then fresh words must issue in 9 cycles
@@ -1993,6 +2013,73 @@ module afe_tb;
     end
   endtask
 
+  // The window fills lowest entry first, and only words with no op in the window and no RMW in flight may use
+  // its last four entries. A word's second op is read into entry high of those four while its third op waits,
+  // and the third op is then read into entry low below it, so the two entries' pair bits set rank, fold lanes
+  // and blocking. The word's first op has returned by then, so the op at high can fold onto it. With rmw_ready
+  // low and the six output queue entries taken, nothing is picked while the entries are placed.
+  localparam int WINDOW_SIZE = 24;   // WINDOW_ENTRIES at its default
+
+  task automatic window_pair_round(input int low, input int high);
+    longint word;
+    longint plug[5];
+    int     second;
+    bank_latency_min = 32;
+    bank_latency_max = 32;
+    rmw_hold_low = 1'b1;
+
+    // the word's first RMW at the pins, five plugs behind it
+    word = fresh_word();
+    send_queue.push_back(make_request(word, 1'b1, 1'b0, OP_ADD, 2'd0));
+    wait_sent();
+    cycles(12);
+    for (int p = 0; p < 5; p++) begin
+      plug[p] = fresh_word();
+      send_queue.push_back(make_request(plug[p], 1'b1, 1'b0, OP_XCHG, 2'd0));
+    end
+    wait_sent();
+    cycles(12);
+
+    // entries below low - 1 blocked behind the plugs
+    for (int k = 0; k < low - 1; k++)
+      send_queue.push_back(make_request(plug[k % 5], 1'b1, 1'b0, OP_XCHG, 2'd0));
+    wait_sent();
+    cycles(low + 8);
+
+    // lone ops in entries low - 1 to high - 1, oldest at the bottom
+    for (int k = low - 1; k < high; k++)
+      send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, OP_XCHG, 2'd0));
+    wait_sent();
+    cycles(high - low + 8);
+
+    // One transfer. The word's RMW goes to the bank, and the freed output queue entry goes to the pick of the
+    // oldest lone op, in low - 1, whose entry a younger op then takes.
+    rmw_hold_low = 1'b0;
+    step();
+    rmw_hold_low = 1'b1;
+    if (!word_in_flight.exists(word) || !word_in_flight[word])
+      fail($sformatf("window case %0d/%0d: the RMW of word %h did not transfer at the edge with rmw_ready high",
+                     low, high, word));
+    cycles(8);
+    send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, OP_XCHG, 2'd0));
+
+    // The word's next two ops wait in its queue while its RMW is out, because the window is past the room for
+    // busy words. The return makes the word fresh, and its second op takes entry high.
+    second = ops.size() + 1;   // the refill op is sent first
+    send_queue.push_back(make_request(word, 1'b1, 1'b0, OP_ADD, 2'd0));
+    send_queue.push_back(make_request(word, 1'b1, 1'b0, OP_ADD, 2'd0));
+    wait_sent();
+    cycles(40);
+
+    // Picks resume oldest first from entry low up, and the third op is read into entry low while the second
+    // still waits. They must leave as one RMW of two.
+    rmw_hold_low = 1'b0;
+    drain();
+    if (ops[second].rmw < 0 || ops[second + 1].rmw != ops[second].rmw || rmws[ops[second].rmw].count != 2)
+      fail($sformatf("window case %0d/%0d: ops %0d and %0d of word %h left in RMWs %0d and %0d, expected one RMW of two",
+                     low, high, second, second + 1, word, ops[second].rmw, ops[second + 1].rmw));
+  endtask
+
   task automatic test_directed();
     longint w;
     longint take_edge;
@@ -2099,6 +2186,30 @@ module afe_tb;
         drain();
       end
 
+    // R6 again with other words' ops waiting in the window, so that the swept word's entries sit higher up
+    for (int k = -4; k <= 8; k++) begin
+      request_t r;
+      int       background;
+      background = 1 + (k + 4) % 5;
+      for (int b = 0; b < background; b++) begin
+        longint other;
+        other = fresh_word();
+        for (int i = 0; i < 4; i++)
+          send_queue.push_back(make_request(other, 1'(b % 2), 1'(i % 2), b % 2 ? OP_XCHG : OP_ADD, 2'(i % 2)));
+      end
+      w = fresh_word();
+      send_queue.push_back(make_request(w, 1'b1, 1'b0, k % 2 ? OP_ADD : OP_XCHG, 2'd0));
+      send_queue.push_back(make_request(w, 1'b1, 1'b0, k % 2 ? OP_ADD : OP_XCHG, 2'd0));
+      wait_rmw_taken(w, take_edge);
+      r = make_request(w, 1'b1, 1'b0, k % 2 ? OP_ADD : OP_XCHG, 2'd0);
+      r.not_before = take_edge + 20 + k;
+      send_queue.push_back(r);
+      r.not_before = 0;
+      send_queue.push_back(r);
+      wait_sent();
+      drain();
+    end
+
     // a miss to a new word reaching lookup in each cycle around the read of another word's lone op
     bank_latency_min = 24;
     bank_latency_max = 24;
@@ -2129,6 +2240,11 @@ module afe_tb;
     end
     wait_sent();
     drain();
+
+    // every entry kept for fresh words paired with the entries below it
+    for (int high = WINDOW_SIZE - 4; high < WINDOW_SIZE; high++)
+      for (int low = 1; low <= 12; low++)
+        window_pair_round(low, high);
   endtask
 
   task automatic test_random();
@@ -2186,8 +2302,7 @@ module afe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = longint'(period_ns * 1000.0);
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed + 1) * 64'hBF58_476D_1CE4_E5B9);
-    for (int i = 0; i < 10; i++) void'(rand64());
+    reseed(seed);
     cfg_phase_ns = 1.0 + 0.625 * (seed % 8) + fractions[seed % 6];
     hot_base = longint'(rand64() & 64'hFFFF_0000);
     for (int g = 0; g < 128; g++) slot_rmw[g] = -1;
