@@ -143,7 +143,7 @@ of an output, in the ``func`` mode. In the ``shift`` mode every signal port has 
      - ``clk`` (bits 0 to 6), ``cfg_clk`` (bit 7)
      - 625
 
-The block has one parameter, ``WINDOW_ENTRIES`` (default 32, legal 24 to 48), which changes no port. In the RTL
+The block has one parameter, ``WINDOW_ENTRIES`` (default 24, legal 24 to 48), which changes no port. In the RTL
 ``scan_out`` is tied low and ``scan_in`` is unused until scan insertion. ``scan_en`` is low in ``func``.
 
 Field layouts

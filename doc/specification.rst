@@ -34,7 +34,7 @@ The block accepts one atomic, issues one RMW and sends one response per cycle. I
      - free lists of 512 nodes in two banks of 256, push, read scheduling, link chasing
      - two payload and two metadata banks
    * - ``afe_issue_window``
-     - ``WINDOW_ENTRIES`` entries (32, legal 24 to 48), dependency and age matrices, pick and fold
+     - ``WINDOW_ENTRIES`` entries (24, legal 24 to 48), dependency and age matrices, pick and fold
      - flops
    * - ``afe_combine``
      - operand select, folded operand and prefixes, group slot write, RMW output queue
@@ -584,37 +584,49 @@ Size and timing budgets
 Cells
 -----
 
-This is the first estimate at 32 window entries, in cells at synthesis. It will be replaced by the synthesis count.
+The plan estimated 51,500 cells at 32 window entries. The first synthesis of the full RTL, mapped to ASAP7 at SS
+with the hierarchy kept for counting, gave 89,170 cells at 32 entries and 84,123 at 24 (run R2 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - unit
-     - cells
+     - plan estimate
+     - synthesis, 24 entries
    * - address table
      - 11,500
+     - 23,377
+   * - return path (with group control)
+     - 10,500
+     - 17,148
    * - issue window
      - 10,500
-   * - combine
-     - 9,000
-   * - return path
-     - 7,500
+     - 14,805
+   * - combine (with the RMW output queue)
+     - 11,000
+     - 14,577
    * - sequence queue control
      - 3,500
+     - 9,203
    * - ingress
      - 3,000
-   * - group control
-     - 3,000
-   * - RMW output queue
-     - 2,000
+     - 3,810
    * - register port
      - 1,500
+     - 1,166
    * - total
      - 51,500
+     - 84,123
 
-``WINDOW_ENTRIES`` moves about 500 cells an entry (330 in the window and the rest in the combine's operand select),
-and we set it from the first count. SLVT cells must be at most 25% of all cells, and LVT is the base. Scan, clock
+Most of the excess is state that the plan counted at one cell a bit: ASAP7 has no flop with an enable, so every
+held register bit also costs a select cell, and the 64-entry table keeps about 70 bits an entry beside its 37-bit
+compare. ``WINDOW_ENTRIES`` moves about 630 cells an entry, so the rule of choosing it nearest 50,000 instances
+gives the lowest legal value, 24. Reaching 50,000 would need a change of the architecture (fewer table entries or
+a smaller return queue) that the requirements do not allow, so the block stays at this size. The specification's
+planned size for sign-off is 100,000 cells.
+
+SLVT cells must be at most 25% of all cells, and LVT is the base. Scan, clock
 gates, 5% OCV and the uncertainty are included from the first placed run.
 
 Pick and fold
