@@ -15,6 +15,7 @@
     "rtl/afe_reset_sync.sv",
     "rtl/afe_return_path.sv",
     "rtl/afe_sequence_queue.sv",
+    "rtl/afe_set_below.sv",
     "rtl/afe_sync.sv"
   ],
   "inc": [],

@@ -102,6 +102,7 @@ module afe
   logic [63:0] entry_readable;
   logic [63:0] entry_fresh;
   logic [63:0] entry_new;
+  logic [63:0] entry_new_below;
   logic [8:0]  entry_head [ADDRESS_ENTRIES];
   logic [63:0] read_grant;
   logic        link_valid;
@@ -141,6 +142,7 @@ module afe
     .entry_readable      (entry_readable),
     .entry_fresh         (entry_fresh),
     .entry_new           (entry_new),
+    .entry_new_below     (entry_new_below),
     .entry_head          (entry_head),
     .read_grant          (read_grant),
     .link_valid          (link_valid),
@@ -182,6 +184,7 @@ module afe
     .entry_readable (entry_readable),
     .entry_fresh    (entry_fresh),
     .entry_new      (entry_new),
+    .entry_new_below (entry_new_below),
     .entry_head     (entry_head),
     .read_grant     (read_grant),
     .window_freed   (pick_count),

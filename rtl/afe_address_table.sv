@@ -29,6 +29,7 @@ module afe_address_table
   output logic [63:0] entry_readable,
   output logic [63:0] entry_fresh,
   output logic [63:0] entry_new,
+  output logic [63:0] entry_new_below,    // entries above the new one, for the round-robin mask
   output logic [8:0]  entry_head [ADDRESS_ENTRIES],
   input  logic [63:0] read_grant,
 
@@ -83,11 +84,12 @@ module afe_address_table
   logic [5:0]  push_entry;
   logic        new_valid;
   logic [5:0]  new_entry;
-  logic        push_head_match;
   logic [63:0] valid_bits;
   logic [63:0] freeable;
   logic [8:0]  free_search;
   logic [63:0] free_select;
+  logic        link_to_tail;
+  logic        allocate_bank;
 
   // LOOKUP COMPARE
   always_comb begin
@@ -111,6 +113,7 @@ module afe_address_table
   assign write_bank = any_hit ? hit_tail[8] : !previous_bank;
   assign lookup_accept = lookup_valid && node_available && (any_hit || candidate_valid);
   assign allocate = lookup_accept && !any_hit;
+  assign allocate_bank = !previous_bank;
   assign node_taken[0] = lookup_accept && (!any_hit || write_bank);
   assign node_taken[1] = lookup_accept && (!any_hit || !write_bank);
 
@@ -180,8 +183,7 @@ module afe_address_table
     push_allocated <= !any_hit;
   end
 
-  // The head node is not readable until the push that writes it is done.
-  assign push_head_match = head[push_entry] == {push_bank, push_node};
+  assign link_to_tail = link_node == tail[link_entry];
 
   // ENTRIES
   for (genvar i = 0; i < ADDRESS_ENTRIES; i++) begin : entries
@@ -204,19 +206,19 @@ module afe_address_table
     signature_t  stored_signature;
 
     assign allocate_here = allocate && candidate == 6'(i);
-    assign hit_here = lookup_accept && hit[i];
+    assign hit_here = hit[i] && node_available;
     assign push_here = push_valid && push_entry == 6'(i);
     assign read_here = read_grant[i];
     assign link_here = link_valid && link_entry == 6'(i);
     assign pick_here = pick_valid && pick_entry == 6'(i);
     assign release_here = release_valid && release_entry == 6'(i);
-    assign list_nonempty = head[i] != tail[i];
 
     // The tail is a reserved empty node, so the list holds ops exactly when head and tail differ.
-    assign entry_readable[i] = valid[i] && list_nonempty && !waiting_link[i] && window_count[i] < 3'd4
-                               && !(push_here && push_head_match);
+    // A head that is still being pushed lies in the push bank, which the scheduler never reads.
+    assign entry_readable[i] = valid[i] && list_nonempty && !waiting_link[i] && window_count[i] < 3'd4;
     assign entry_fresh[i] = window_count[i] == 3'd0 && !in_flight[i];
     assign entry_new[i] = new_valid && new_entry == 6'(i);
+    assign entry_new_below[i] = new_entry < 6'(i);
     assign entry_head[i] = head[i];
 
     // An entry is freed only when nothing refers to it, and never in a cycle in which the lookup hits it.
@@ -239,7 +241,8 @@ module afe_address_table
     assign word_address[i] = stored_address;
 
     // Head, tail and last signature change only at allocation, link return and hit, so they
-    // sit behind clock gates instead of hold multiplexers.
+    // sit behind clock gates instead of hold multiplexers. Links and hits come only to valid
+    // entries and the candidate is never valid, so the candidate flops choose the data.
     afe_clock_gate head_gate (
       .clk         (clk),
       .enable      (reset || allocate_here || link_here),
@@ -248,8 +251,8 @@ module afe_address_table
     );
 
     always_ff @(posedge head_clk) begin
-      if (allocate_here) begin
-        stored_head <= {write_bank, free_node[write_bank]};
+      if (candidate_select[i]) begin
+        stored_head <= {allocate_bank, free_node[allocate_bank]};
         stored_signature <= '0;
       end else begin
         stored_head <= link_node;
@@ -265,8 +268,8 @@ module afe_address_table
     );
 
     always_ff @(posedge tail_clk) begin
-      if (allocate_here)
-        stored_tail <= {!write_bank, free_node[!write_bank]};
+      if (candidate_select[i])
+        stored_tail <= {!allocate_bank, free_node[!allocate_bank]};
       else
         stored_tail <= {!stored_tail[8], free_node[!stored_tail[8]]};
     end
@@ -276,6 +279,17 @@ module afe_address_table
     assign last_signature[i] = stored_signature;
 
     assign count_after_pick = pick_here ? window_count[i] - pick_count : window_count[i];
+
+    // Held in a flop so that no head and tail compare sits before the read scheduler. A hit
+    // always adds a node, and a link return empties the list only when it points at the tail.
+    always_ff @(posedge clk) begin
+      if (reset)
+        list_nonempty <= 1'b0;
+      else if (allocate_here || hit_here)
+        list_nonempty <= 1'b1;
+      else if (link_here)
+        list_nonempty <= !link_to_tail;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -313,6 +327,7 @@ module afe_address_table
         assert (!(pick_here && (!valid[i] || in_flight[i] || pick_count > window_count[i])));
         assert (!(release_here && (!valid[i] || !in_flight[i])));
         assert (!(link_here && !waiting_link[i]));
+        assert (!(valid[i] && list_nonempty != (head[i] != tail[i])));
       end
     end
   end

@@ -249,17 +249,23 @@ module afe_combine
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
   logic [2:0]   queue_count;
+  logic [2:0]   count_after_load;
+  logic [2:0]   count_after_hold;
   logic         queue_empty;
   logic         head_load;
+  logic         head_clk;
   logic         stored;
   logic         popped;
   logic         transfer;
 
+  // The count is worked out for both outcomes of rmw_ready, which then only selects one.
   assign queue_empty = queue_count == 3'd0;
   assign head_load = !rmw_valid || rmw_ready;
   assign stored = issue_valid && !(head_load && queue_empty);
   assign popped = head_load && !queue_empty;
   assign transfer = rmw_valid && rmw_ready;
+  assign count_after_load = queue_empty ? 3'd0 : queue_count - 3'd1 + {2'd0, issue_valid};
+  assign count_after_hold = queue_count + {2'd0, issue_valid};
 
   for (genvar entry = 0; entry < BEHIND; entry++) begin : queue_storage
     logic         entry_clk;
@@ -293,7 +299,7 @@ module afe_combine
         write_pointer <= write_pointer == 3'(BEHIND - 1) ? 3'd0 : write_pointer + 3'd1;
       if (popped)
         read_pointer <= read_pointer == 3'(BEHIND - 1) ? 3'd0 : read_pointer + 3'd1;
-      queue_count <= queue_count + {2'd0, stored} - {2'd0, popped};
+      queue_count <= head_load ? count_after_load : count_after_hold;
       count_rmw <= transfer;
     end
   end
@@ -303,9 +309,15 @@ module afe_combine
       assert (!(stored && !popped && queue_count == 3'(BEHIND)));
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load)
-      rmw_data <= queue_empty ? issue_request : queue_entry[read_pointer];
+  afe_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (reset || head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    rmw_data <= queue_empty ? issue_request : queue_entry[read_pointer];
   end
 
   assign output_queue_credit = count_rmw;

@@ -25,6 +25,9 @@ module afe_ingress
   logic         stored;
   logic         popped;
   logic [3:0]   credits_owed;
+  logic [36:0]  head_word;
+  request_t     head_entry;
+  request_t     next_entry;
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -57,7 +60,14 @@ module afe_ingress
   // cycle; the pointer moves only when the lookup did not take the request straight away.
   assign queue_empty = queue_count == 4'd0;
   assign lookup_valid = !queue_empty || pin_valid;
-  assign lookup_request = queue_empty ? pin_request : queue_entry[read_pointer];
+
+  assign head_entry = queue_entry[read_pointer];
+  assign next_entry = queue_entry[read_pointer + 3'd1];
+
+  always_comb begin
+    lookup_request = queue_empty ? pin_request : head_entry;
+    lookup_request.word_address = queue_empty ? pin_request.word_address : head_word;
+  end
   assign stored = pin_valid && !(queue_empty && lookup_accept);
   assign popped = !queue_empty && lookup_accept;
 
@@ -93,9 +103,20 @@ module afe_ingress
     end
   end
 
+  // The head's word address has its own register, so that the 64-way compare starts at
+  // flops and one select.
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (popped && queue_count > 4'd1)
+      head_word <= next_entry.word_address;
+    else if (popped || queue_empty)
+      head_word <= pin_request.word_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
       assert (!(stored && !popped && queue_count == 4'(INGRESS_ENTRIES)));
+      assert (queue_empty || head_word == head_entry.word_address);
+    end
   end
 
   // CREDITS

@@ -1,4 +1,4 @@
-// Sizes, internal formats and shared functions of the atomic front end.
+// Sizes, internal formats and common functions of the atomic front end.
 package afe_pkg;
 
   // SIZES

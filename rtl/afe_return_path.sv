@@ -96,8 +96,17 @@ module afe_return_path
 
   assign return_slot = return_data[70:64];
   assign return_accept = return_valid && outstanding[return_slot];
-  assign count_drop = return_valid && !outstanding[return_slot];
-  assign count_error = return_accept && return_data[71];
+
+  // The counters are read only through the snapshot, so their events arrive a cycle late.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_drop <= 1'b0;
+      count_error <= 1'b0;
+    end else begin
+      count_drop <= return_valid && !outstanding[return_slot];
+      count_error <= return_accept && return_data[71];
+    end
+  end
 
   // SLOT STATE
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slots
@@ -334,9 +343,12 @@ module afe_return_path
   end
 
   // RESPONSE SKID BUFFER
+  // rsp_ready steers only the output register's clock gate and the valid flops, so the
+  // pin never passes the response value or its select on the way to a flop.
   logic        spare_valid;
   logic [83:0] spare_data;
   logic        output_load;
+  logic        output_clk;
   logic        incoming;
 
   assign advance = !spare_valid;
@@ -359,10 +371,20 @@ module afe_return_path
     end
   end
 
+  afe_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (reset || output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rsp_data <= spare_valid ? spare_data : response;
+  end
+
+  // The spare is written whenever it is empty and is read only after a stall has filled it.
   always_ff @(posedge clk) begin
-    if (output_load)
-      rsp_data <= spare_valid ? spare_data : response;
-    if (!output_load && incoming)
+    if (incoming)
       spare_data <= response;
   end
 

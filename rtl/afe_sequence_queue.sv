@@ -28,6 +28,7 @@ module afe_sequence_queue
   input  logic [63:0] entry_readable,
   input  logic [63:0] entry_fresh,
   input  logic [63:0] entry_new,
+  input  logic [63:0] entry_new_below,
   input  logic [8:0]  entry_head [ADDRESS_ENTRIES],
   output logic [63:0] read_grant,
   input  logic [2:0]  window_freed,
@@ -147,21 +148,28 @@ module afe_sequence_queue
   // The address allocated by the last push is read first, from the copy. Then fresh addresses
   // (no op in the window, no RMW in flight), which may use the last four window entries, then
   // all others; round-robin order inside each class.
+  // The grant is one-hot straight from prefix ORs, so neither an index nor its decode sits
+  // between the table state and the bank address.
   logic [OCCUPANCY_BITS-1:0] occupancy;       // window entries used or being read, frees one cycle late
   logic [63:0]  eligible;
-  logic [63:0]  new_requests;
   logic [63:0]  fresh_requests;
   logic [63:0]  other_requests;
-  logic [63:0]  requests;
   logic [63:0]  priority_mask;
-  logic [8:0]   masked_first;
-  logic [8:0]   any_first;
+  logic [63:0]  candidates [5];               // new, fresh above the last grant, fresh, other above it, other
+  logic [63:0]  candidate_below [5];
+  logic [4:0]   candidate_any;
+  logic [4:0]   candidate_use;
+  logic [63:0]  grant_below;
   logic [5:0]   grant_index;
   logic         read_valid;
   logic         read_bypass;
   logic [8:0]   read_node;
+  logic [4:0]   class_allowed;
   logic         fresh_allowed;
   logic         other_allowed;
+
+  // Kept so that the logic mapper does not fold the 64-way head select into a chain.
+  (* keep *) logic [8:0] group_node [ADDRESS_ENTRIES / 4];
 
   assign fresh_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES);
   assign other_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES - FAIR_RESERVE);
@@ -169,23 +177,65 @@ module afe_sequence_queue
   always_comb begin
     for (int i = 0; i < ADDRESS_ENTRIES; i++)
       eligible[i] = entry_readable[i] && !(push_valid && entry_head[i][8] == push_bank);
-    new_requests = entry_readable & entry_new & {64{fresh_allowed}};
-    fresh_requests = eligible & entry_fresh & {64{fresh_allowed}};
-    other_requests = eligible & {64{other_allowed}};
-    if (new_requests != 64'd0)
-      requests = new_requests;
-    else if (fresh_requests != 64'd0)
-      requests = fresh_requests;
-    else
-      requests = other_requests;
-    masked_first = first_set({192'd0, requests & priority_mask});
-    any_first = first_set({192'd0, requests});
-    grant_index = masked_first[8] ? masked_first[5:0] : any_first[5:0];
-    read_valid = any_first[8];
-    read_bypass = new_requests != 64'd0;
-    for (int i = 0; i < ADDRESS_ENTRIES; i++)
-      read_grant[i] = read_valid && grant_index == 6'(i);
-    read_node = entry_head[grant_index];
+    fresh_requests = eligible & entry_fresh;
+    other_requests = eligible;
+    // An address is always readable in the cycle after the push that allocated it.
+    candidates[0] = entry_new;
+    candidates[1] = fresh_requests & priority_mask;
+    candidates[2] = fresh_requests;
+    candidates[3] = other_requests & priority_mask;
+    candidates[4] = other_requests;
+
+    // The window room gates whole classes after the prefix trees, not every request before them.
+    class_allowed = {other_allowed, other_allowed, fresh_allowed, fresh_allowed, fresh_allowed};
+    candidate_any[0] = fresh_allowed && candidates[0] != 64'd0;
+    for (int k = 1; k < 5; k++)
+      candidate_any[k] = class_allowed[k] && (candidate_below[k][63] || candidates[k][63]);
+    for (int k = 0; k < 5; k++) begin
+      candidate_use[k] = candidate_any[k];
+      for (int m = 0; m < k; m++)
+        candidate_use[k] = candidate_use[k] && !candidate_any[m];
+    end
+
+    read_grant = 64'd0;
+    grant_below = 64'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (candidate_use[k]) begin
+        read_grant = read_grant | (candidates[k] & ~candidate_below[k]);
+        grant_below = grant_below | candidate_below[k];
+      end
+    end
+    read_valid = candidate_any != 5'd0;
+    read_bypass = candidate_any[0];
+
+    grant_index = 6'd0;
+    for (int i = 0; i < ADDRESS_ENTRIES; i++) begin
+      if (read_grant[i])
+        grant_index = grant_index | 6'(i);
+    end
+
+    for (int g = 0; g < ADDRESS_ENTRIES / 4; g++) begin
+      group_node[g] = 9'd0;
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        if (read_grant[i])
+          group_node[g] = group_node[g] | entry_head[i];
+      end
+    end
+    read_node = 9'd0;
+    for (int g = 0; g < ADDRESS_ENTRIES / 4; g++)
+      read_node = read_node | group_node[g];
+  end
+
+  // The new address needs no tree, since the table gives its mask directly.
+  assign candidate_below[0] = entry_new_below;
+
+  for (genvar k = 1; k < 5; k++) begin : candidate_prefix
+    afe_set_below #(
+      .WIDTH (ADDRESS_ENTRIES)
+    ) below (
+      .bits  (candidates[k]),
+      .below (candidate_below[k])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -193,17 +243,18 @@ module afe_sequence_queue
       priority_mask <= '1;
       occupancy <= '0;
     end else begin
-      if (read_valid) begin
-        for (int i = 0; i < ADDRESS_ENTRIES; i++)
-          priority_mask[i] <= i > int'(grant_index);
-      end
+      if (read_valid)
+        priority_mask <= grant_below;
       occupancy <= occupancy + OCCUPANCY_BITS'(read_valid) - OCCUPANCY_BITS'(window_freed);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset) begin
       assert (occupancy <= OCCUPANCY_BITS'(WINDOW_ENTRIES));
+      assert ((read_grant & (read_grant - 64'd1)) == 64'd0);
+      assert ((entry_new & ~entry_readable) == 64'd0);
+    end
   end
 
   // BANKS
