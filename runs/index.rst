@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is setup at SS in the ``func`` mode, with the 5% OCV,
+the 10% macro derate and the uncertainty of the limits. Hold is at FF once a clock tree exists. A dash means that
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 14 10 11 9 9 9 10 9
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area at synthesis (um2)
+     - cells
+   * - R1
+     - first full RTL, 32 window entries
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 89,170
+   * - R2
+     - 24 window entries
+     - global placement
+     - -831
+     - -684
+     - \-
+     - \-
+     - \-
+     - 12,108
+     - 82,169
+
+   * - R3
+     - counter pulses registered, lookup from flops
+     - detailed placement with setup repair
+     - -257
+     - -232
+     - +6.5 (ideal clocks)
+     - \-
+     - \-
+     - 11,943
+     - 80,230
+
+Records:
+
+- ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
+- ``r2_global_place.rst``: the read scheduler's loop in cycle 3, 45 levels deep.
+- ``r3_place.rst``: the first placed run, and why setup repair could not close the read scheduler.

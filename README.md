@@ -1,0 +1,61 @@
+# Babusar-AFE
+
+Babusar-AFE is the relaxed-atomic ordering and merge front end of one GPU L2 slice. It takes atomics from the
+slice's tag pipeline, keeps them in order per 8-byte word, folds up to four relaxed commutative updates to one word
+into a single read-modify-write (RMW) for the data bank, and rebuilds every atomic's return value from the old value
+that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 SRAM macros, aimed at 800 MHz at
+SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
+`doc/interface.rst`.
+
+**Status: not signed off.** The RTL, its testbench, the constraints and the flow through placement are in place.
+The placed design misses setup at SS (see the table); routing and the full sign-off run are still open.
+
+![placement](runs/place.png)
+
+## Targets and measured results
+
+PLACEHOLDER_TABLE
+
+## Memory map
+
+The release withdraws `fakeram_256x128` and `fakeram_256x64`. The flow's setup stage builds the macro list from the
+platform and drops both.
+
+| logical array | before the release | now | depth x width | read-path slack at SS |
+|---|---|---|---|---|
+| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | PLACEHOLDER_PAYLOAD |
+| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | PLACEHOLDER_META |
+| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | PLACEHOLDER_GROUP |
+
+The macros have a typical timing view only, so every macro figure is an estimate with a 10% derate on the macro.
+
+## Building and testing
+
+The project needs the machine's tools where they are installed: `signoff` (the project's sign-off command), Yosys
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench and mutants; the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
+| `make synth floorplan pdn place` | the flow stages, one Tcl script each in `flow/`, databases in `build/afe/` |
+| `make model` | the two Murphi models of the ordering protocol (outside CI) |
+| `make signoff-function` | the bench, coverage and mutants through `signoff` |
+
+`build/` may be a link to a folder outside the checkout. Stage outputs are never committed.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `models/` | behavioural models of the three SRAM macros |
+| `tb/` | the self-checking testbench, its reference model and the four-state reset bench |
+| `model/` | Murphi models of the message protocol and of the pipeline |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `scripts/` | the project's own checks and the CI sequence |
+| `doc/` | specification, interface and design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | inputs that the project's own checks are seen to fail on |
