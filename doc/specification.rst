@@ -199,6 +199,9 @@ metadata word (opcode, address bit 2, tag, link) at the same index of one bank. 
   payload read cycle, so the scheduler never reads one word in two consecutive cycles. A word is not read while its
   window count is four.
 * The read scheduler gives priority to words with no op in the window and no RMW in flight.
+* The op of the word allocated by the last push goes first, and it is taken into the window from a one-cycle copy of
+  its push data instead of a macro read. A hit pushed into the same bank in that cycle then cannot delay it, so a
+  miss keeps its 9 cycles. The copy costs about 350 flops and a 2:1 select in front of the window write.
 
 Issue window
 ============

@@ -14,7 +14,24 @@ The placed design misses setup at SS (see the table); routing and the full sign-
 
 ## Targets and measured results
 
-PLACEHOLDER_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 (placed within -62 ps on the way) | WNS PLACE_WNS ps, TNS PLACE_TNS ns after placement: **not met** | PLACE_RUN |
+| latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
+| throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
+| outline | 2:1, long side north | 264.1 x 132.0 um core | R2 |
+| starting utilization | 54% | 54.0% (60.5% placed) | R2, R3 |
+| SLVT share | at most 25% of cells | PLACE_SLVT | PLACE_RUN |
+| size | about 50,000 instances | 84,123 cells at synthesis, WINDOW_ENTRIES = 24 | R1 |
+| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R2 |
+| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R2 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | grid built; routing not run yet | - |
+| static IR drop | at most 2% per rail | not run yet | - |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; coverage check passed; 26 of 30 and 18 of 20 mutants caught | sign-off function runs |
+| protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
+
+Figures from the bench come from `signoff run --only design,bench` on the committed RTL. Timing at placement uses
+ideal clocks and estimated wires, so it is only a guide to sign-off.
 
 ## Memory map
 
