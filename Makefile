@@ -1,3 +1,4 @@
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/afe
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export BUILD_DIR RTL_FILES
@@ -67,4 +68,5 @@ flow-ci: $(PLACED)
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+include flow/backend.mk
 include checks.mk

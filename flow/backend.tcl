@@ -4,19 +4,28 @@
 set corners {slow fast}
 set corner_process {slow SS fast FF}
 
-# Clock buffers and wire
+# CLOCK TREE AND REPAIR
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin_ps 15
+
+# GLOBAL ROUTE
+set layer_adjustment 0.25
 set groute_wns_floor_ps -50
+set groute_hold_floor_ps -10
 # Setup repair on global-route parasitics managed about seven moves a minute at 53,000 cells, so it
 # takes the worst tenth of the failing endpoints. The tree stage has repaired them all on placement.
 set groute_tns_percent 10
-set groute_hold_floor_ps -10
-set layer_adjustment 0.25
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# FILL AND EXTRACTION
+# Filler follows the implant of its neighbours, so every Vt in the design needs its own.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 proc corner_library_files {corner} {
@@ -164,4 +173,35 @@ proc physical_only_masters {} {
     }
   }
   return $names
+}
+
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF, each by its own
+# read_spef: read once, the fast corner's hold came out a few picoseconds off.
+proc extract_and_annotate {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner $::corners {
+    if {[sta::find_scene $corner] ne "NULL"} { read_spef -corner $corner $spef }
+  }
+}
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+
+# Each diode that repair adds needs another routing pass.
+proc antenna_repair {} {
+  set violations [check_antennas]
+  if {$violations} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_placement -verbose
+  }
+  return $violations
 }

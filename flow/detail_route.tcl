@@ -4,11 +4,11 @@ source flow/backend.tcl
 load_stage [stage_input 5_2_groute.odb]
 apply_rc
 read_flow_constraints
+set_layers
 if {![grt::have_routes]} { error "droute: the database holds no global routes" }
 
 # DETAILED ROUTE
-set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/droute_drc.rpt -verbose 1]
+set route_options [list -output_drc $report_dir/droute_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS

@@ -39,75 +39,74 @@ if {![llength $violations]} {
   puts "eco: no setup or hold violation at either corner, so the final database goes on unchanged"
   write_outputs
   stage_report eco [list changed_cells 0 rerouted_nets 0]
-  return
-}
-puts "eco: repairing [join $violations {, }]"
+} else {
+  puts "eco: repairing [join $violations {, }]"
 
-# PLACEMENT BEFORE
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -verbose
-
-# Unchanged cells are locked, so that only new and resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# WIRES OF TOUCHED NETS
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  # PLACEMENT BEFORE
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# DETAILED ROUTE
-set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
+  # REPAIR
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -verbose
+
+  # Unchanged cells are locked, so that only new and resized cells move in legalisation.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # WIRES OF TOUCHED NETS
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+  # DETAILED ROUTE
+  set route_options [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_options
+  for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
+    detailed_route {*}$route_options
+  }
+  set router_violations [drt::detailed_route_num_drvs]
+  set unrouted [unrouted_nets]
+  if {$unrouted} { error "eco: $unrouted nets without wires" }
+
+  # FILL AND SUPPLIES
+  filler_placement $fill_cells
+  check_placement -verbose
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  write_outputs
+
+  extract_and_annotate $build_dir/7_eco.spef
+  stage_report eco [list changed_cells $changed rerouted_nets [dict size $touched] router_violations $router_violations]
 }
-set router_violations [drt::detailed_route_num_drvs]
-set unrouted [unrouted_nets]
-if {$unrouted} { error "eco: $unrouted nets without wires" }
-
-# FILL AND SUPPLIES
-filler_placement $fill_cells
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-write_outputs
-
-extract_and_annotate $build_dir/7_eco.spef
-stage_report eco [list changed_cells $changed rerouted_nets [dict size $touched] router_violations $router_violations]

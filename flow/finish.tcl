@@ -40,8 +40,10 @@ puts $handle [join [lmap lef $lefs {file normalize $lef}] \n]
 close $handle
 
 # LAYOUT PICTURE
-exec klayout -zz -rd def_file=$build_dir/6_final.def -rd png=$report_dir/route.png \
+file delete $report_dir/route.png
+exec -ignorestderr klayout -zz -rd def_file=$build_dir/6_final.def -rd png=$report_dir/route.png \
   -rd width=1600 -rd height=820 -rd lefs=[join [lmap lef $lefs {file tail $lef}]] -r flow/layout_image.py
+if {![file exists $report_dir/route.png]} { error "finish: no layout picture" }
 
 # TIMING ON EXTRACTED PARASITICS
 extract_and_annotate $build_dir/6_final.spef

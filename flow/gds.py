@@ -1,6 +1,5 @@
 import os
 import re
-import sys
 
 import pya
 
@@ -15,7 +14,7 @@ with open(lef_list) as handle:
     lefs = [line.strip() for line in handle if line.strip()]
 for lef in lefs:
     if not os.path.isfile(lef):
-        sys.exit(f"gds: no LEF {lef}")
+        raise RuntimeError(f"gds: no LEF {lef}")
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -27,7 +26,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: no cell {design} in {def_file}")
+    raise RuntimeError(f"gds: no cell {design} in {def_file}")
 
 # CELL LAYOUTS
 # Cells keep their instances. Each LEF abstract is emptied and the platform's GDS fills it in,
@@ -42,10 +41,10 @@ for lef in lefs:
     if match:
         streams.append(os.path.join(platform, "gds", f"{match.group(1)}_{match.group(2)}.gds"))
 if not streams:
-    sys.exit("gds: no standard cell library among the LEFs")
+    raise RuntimeError("gds: no standard cell library among the LEFs")
 for stream in streams:
     if not os.path.isfile(stream):
-        sys.exit(f"gds: no cell GDS {stream}")
+        raise RuntimeError(f"gds: no cell GDS {stream}")
     layout.read(stream)
 
 # TOP CELL ALONE
@@ -71,7 +70,7 @@ if vias == 0:
     print("gds: ERROR the layout holds no via cells")
     errors += 1
 if errors:
-    sys.exit(f"gds: {errors} errors, {out_file} not written")
+    raise RuntimeError(f"gds: {errors} errors, {out_file} not written")
 
 final.write(out_file)
 print(f"gds: {out_file} written, {final.cells()} cells, {vias} via cells")

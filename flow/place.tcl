@@ -25,13 +25,17 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Setup repair runs with scan_en low. Shift is timed at 10 ns in its own mode, and at the 1.25 ns
+# of the flow's clock the scan_en fan-out would take the repair away from the functional paths.
+# The hold repair after the tree leaves scan_en free again.
+set_case_analysis 0 [get_ports scan_en]
 # LVT alone first, then SLVT for what remains, so that SLVT goes only where LVT can't close.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -skip_last_gasp
 unset_dont_use $slvt_cells
 restrict_cells
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
 lassign [slvt_share] slvt cells
 if {$slvt > $slvt_max_share * $cells} {
   error "place: SLVT is $slvt of $cells cells, over the share of $slvt_max_share"
@@ -47,8 +51,7 @@ estimate_parasitics -placement
 write_db $build_dir/4_place.odb
 
 # REPORTS
-# The flow leaves scan_en free. Functional timing holds it low, as the func mode does.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is still held low from the repair, as the func mode holds it.
 set report $report_dir/place_timing.txt
 report_tns > $report
 report_wns >> $report

@@ -41,7 +41,6 @@ set macro_counts {fakeram7_128x64 8 fakeram7_256x32 2 fakeram7_64x256 2}
 
 # SYNTHESIS
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set kept_cells {ICGx1_ASAP7_75t_R}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set clock_period_ps 1250
@@ -59,7 +58,6 @@ set tap_distance 25
 set north_groups {ret_ rmw_ req_ rsp_}
 set north_layers {M5 M7}
 set west_layers {M4 M6}
-set signal_layers {M1 M7}
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers {M4 M7}
@@ -73,6 +71,7 @@ set thread_count 8
 set place_density 0.62
 set slvt_max_share 0.25
 set setup_margin_ps 0
+set repair_tns_percent 20              ;# worst fifth of the violating endpoints; the rest is for the RTL
 
 # A test case can replace any of the above.
 if {[info exists ::env(SETTINGS_OVERRIDE)]} { source $::env(SETTINGS_OVERRIDE) }
