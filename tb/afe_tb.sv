@@ -2241,6 +2241,28 @@ module afe_tb;
     wait_sent();
     drain();
 
+    // A busy word in table entry 53, read after lone words in lower entries. With rmw_ready low nothing
+    // leaves the table, so 53 lone words take entries 0 to 52 and the busy word takes the next one.
+    bank_latency_min = 32;
+    bank_latency_max = 32;
+    rmw_hold_low = 1'b1;
+    for (int i = 0; i < 53; i++)
+      send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, OP_XCHG, 2'd0));
+    w = fresh_word();
+    for (int i = 0; i < 16; i++)
+      send_queue.push_back(make_request(w, 1'b1, 1'b0, OP_XCHG, 2'd0));
+    wait_sent();
+    cycles(12);
+    rmw_hold_low = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      request_t r;
+      r = make_request(fresh_word(), 1'b1, 1'b0, OP_ADD, 2'd0);
+      r.gap_after = 20;
+      send_queue.push_back(r);
+    end
+    wait_sent();
+    drain();
+
     // every entry kept for fresh words paired with the entries below it
     for (int high = WINDOW_SIZE - 4; high < WINDOW_SIZE; high++)
       for (int low = 1; low <= 12; low++)
