@@ -69,4 +69,5 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include flow/backend.mk
+include scripts/own_checks.mk
 include checks.mk
