@@ -71,7 +71,7 @@ set thread_count 8
 set place_density 0.62
 set slvt_max_share 0.25
 set setup_margin_ps 0
-set repair_tns_percent 20              ;# worst fifth of the violating endpoints; the rest is for the RTL
+set repair_tns_percent 100             ;# every violating endpoint, as in run R4
 
 # A test case can replace any of the above.
 if {[info exists ::env(SETTINGS_OVERRIDE)]} { source $::env(SETTINGS_OVERRIDE) }

@@ -52,8 +52,20 @@ the stage did not produce the figure.
      - 11,943
      - 80,230
 
+   * - R4
+     - read scheduler rebuilt, counter pulses registered
+     - detailed placement with setup repair
+     - -0.23
+     - -0.0003
+     - +6.6 (ideal clocks)
+     - \-
+     - \-
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
 - ``r2_global_place.rst``: the read scheduler's loop in cycle 3, 45 levels deep.
 - ``r3_place.rst``: the first placed run, and why setup repair could not close the read scheduler.
+- ``r4_place.rst``: the rebuilt read scheduler brings placed setup to -0.23 ps.

@@ -8,7 +8,8 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 `doc/interface.rst`.
 
 **Status: not signed off.** The RTL, its testbench, the constraints and the flow through placement are in place.
-The placed design misses setup at SS (see the table); routing and the full sign-off run are still open.
+After placement, setup at SS is within 0.3 ps of zero with ideal clocks; the clock tree, routing and the full
+sign-off run are still open.
 
 ![placement](runs/place.png)
 
@@ -16,15 +17,15 @@ The placed design misses setup at SS (see the table); routing and the full sign-
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 (placed within -62 ps on the way) | WNS PLACE_WNS ps, TNS PLACE_TNS ns after placement: **not met** | PLACE_RUN |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 (placed within -62 ps on the way) | WNS -0.23 ps, TNS -0.28 ps after placement, ideal clocks; routed timing not run | R4 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
-| outline | 2:1, long side north | 264.1 x 132.0 um core | R2 |
-| starting utilization | 54% | 54.0% (60.5% placed) | R2, R3 |
-| SLVT share | at most 25% of cells | PLACE_SLVT | PLACE_RUN |
-| size | about 50,000 instances | 84,123 cells at synthesis, WINDOW_ENTRIES = 24 | R1 |
-| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R2 |
-| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R2 |
+| outline | 2:1, long side north | 263.5 x 131.8 um core | R4 |
+| starting utilization | 54% | 54.0% (59.0% placed) | R4 |
+| SLVT share | at most 25% of cells | 0.7% (579 of 81,554) after placement | R4 |
+| size | about 50,000 instances | 81,358 cells at synthesis (85,660 instances placed), WINDOW_ENTRIES = 24 | R4 |
+| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R4 |
+| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R4 |
 | routing layers | signals M1 to M7, grid on M8 and M9 | grid built; routing not run yet | - |
 | static IR drop | at most 2% per rail | not run yet | - |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; coverage check passed; 26 of 30 and 18 of 20 mutants caught | sign-off function runs |
@@ -40,11 +41,13 @@ platform and drops both.
 
 | logical array | before the release | now | depth x width | read-path slack at SS |
 |---|---|---|---|---|
-| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | PLACEHOLDER_PAYLOAD |
-| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | PLACEHOLDER_META |
-| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | PLACEHOLDER_GROUP |
+| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +577 (bank 0), +640 (bank 1) |
+| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +279 (bank 0), +304 (bank 1) |
+| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +742 |
 
-The macros have a typical timing view only, so every macro figure is an estimate with a 10% derate on the macro.
+The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the R4 placement
+(ideal clocks, placement parasitics). The macros have a typical timing view only, so these figures are estimates
+with a 10% derate on the macro.
 
 ## Building and testing
 
