@@ -28,11 +28,21 @@ sign-off run are still open.
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R4 |
 | routing layers | signals M1 to M7, grid on M8 and M9 | grid built; routing not run yet | - |
 | static IR drop | at most 2% per rail | not run yet | - |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; coverage check passed; 26 of 30 and 18 of 20 mutants caught | sign-off function runs |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 26 of 30 and 18 of 20 mutants caught; coverage passed on an earlier RTL and was not rerun on this one | sign-off function runs |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
 
 Figures from the bench come from `signoff run --only design,bench` on the committed RTL. Timing at placement uses
 ideal clocks and estimated wires, so it is only a guide to sign-off.
+
+## Open items
+
+- Clock tree, global and detailed routing, fill, GDS and the ECO stage are scripted (`flow/`) but have not run end
+  to end on the design, so there is no routed database, no extracted timing, hold, IR drop, DRC or LVS result yet.
+- `make signoff` (the whole sign-off and the own scan, SLVT and read-path checks on the final database) does not
+  exist yet. RTL freeze has not been declared.
+- The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
+- CI takes about 40 minutes, twice its aim, mostly in routability-driven global placement.
+- Skew and insertion delay at the port registers are left to the sign-off's clocks check, which measures them.
 
 ## Memory map
 
