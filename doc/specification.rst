@@ -415,27 +415,31 @@ the macro list that it builds from the platform.
      - one ``fakeram_256x128``
      - four ``fakeram7_128x64``, two deep by two wide
      - 256 x 128
-     - to be measured
+     - 577 (estimate)
    * - payload bank 1
      - one ``fakeram_256x128``
      - four ``fakeram7_128x64``, two deep by two wide
      - 256 x 128
-     - to be measured
+     - 640 (estimate)
    * - metadata bank 0 (opcode, address bit 2, tag, link)
      - one ``fakeram7_256x32``
      - unchanged
      - 256 x 32
-     - to be measured
+     - 279 (estimate)
    * - metadata bank 1
      - one ``fakeram7_256x32``
      - unchanged
      - 256 x 32
-     - to be measured
+     - 304 (estimate)
    * - group store (tags, prefixes)
      - two ``fakeram7_64x256``
      - unchanged
      - 128 x 256
-     - to be measured
+     - 742 (estimate)
+
+The slack is in ps, of the paths from each macro's read data at SS in the ``func`` mode, taken by
+``make check-read-path`` on the placement of run R4 (ideal clocks, placement parasitics, the macros' typical view
+with a 10% derate), so it is an estimate.
 
 That makes 12 macros. All are single-port with a one-cycle read. In a payload bank, address bit 7 selects the macro
 pair and a registered copy of it drives the depth mux, so a read still returns in the next cycle. In the group store,
