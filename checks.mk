@@ -1,5 +1,5 @@
 # CHECKS AND SIGN-OFF
-.PHONY: ci model early check-reset-x signoff-function
+.PHONY: ci model early check-reset-x signoff-function signoff
 
 ci:
 	bash scripts/ci.sh
@@ -19,3 +19,7 @@ early: $(BUILD_DIR)/4_1_global_place.odb
 
 signoff-function:
 	signoff run signoff/afe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# The whole sign-off: the layout to GDS, the sign-off run and the own checks on the final database.
+signoff:
+	bash scripts/signoff.sh

@@ -7,7 +7,7 @@ KLAYOUT ?= klayout -zz
 
 STAMPS := $(BUILD_DIR)/stamps
 BACKEND_COMMON := $(SETTINGS) flow/backend.tcl flow/afe_flow.sdc constraints/afe_func.sdc
-VIEWS_SOURCE ?= $(BUILD_DIR)/6_final.odb
+VIEWS_SOURCE ?= $(BUILD_DIR)/7_eco.odb
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/afe,.lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 .PHONY: cts groute droute finish gds eco views backend-inputs
@@ -16,7 +16,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 groute: $(BUILD_DIR)/5_2_groute.odb
 droute: $(BUILD_DIR)/5_3_droute.odb
 finish: $(BUILD_DIR)/6_final.odb
-gds: $(BUILD_DIR)/6_final.gds
+gds: $(BUILD_DIR)/afe.gds
 eco: $(BUILD_DIR)/7_eco.odb
 views: $(VIEW_FILES)
 
@@ -37,7 +37,7 @@ $(STAMPS)/droute.sha: flow/detail_route.tcl $(BACKEND_COMMON) $(BUILD_DIR)/5_2_g
 	$(stamp)
 $(STAMPS)/finish.sha: flow/finish.tcl flow/layout_image.py $(BACKEND_COMMON) $(BUILD_DIR)/5_3_droute.odb backend-inputs
 	$(stamp)
-$(STAMPS)/gds.sha: flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.lefs backend-inputs
+$(STAMPS)/gds.sha: flow/gds.py $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/6_final.lefs backend-inputs
 	$(stamp)
 $(STAMPS)/eco.sha: flow/eco.tcl $(BACKEND_COMMON) $(BUILD_DIR)/6_final.odb backend-inputs
 	$(stamp)
@@ -60,9 +60,11 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
 $(addprefix $(BUILD_DIR)/6_final,.def .v .sdc .spef .lefs): $(BUILD_DIR)/6_final.odb ;
+$(addprefix $(BUILD_DIR)/7_eco,.def .v .sdc .spef): $(BUILD_DIR)/7_eco.odb ;
 
-$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
-	$(KLAYOUT) -rd design=afe -rd def_file=$(BUILD_DIR)/6_final.def -rd lef_list=$(BUILD_DIR)/6_final.lefs \
+# The GDS is streamed from the ECO stage's database, which is the final one whether or not it changed.
+$(BUILD_DIR)/afe.gds: $(STAMPS)/gds.sha
+	$(KLAYOUT) -rd design=afe -rd def_file=$(BUILD_DIR)/7_eco.def -rd lef_list=$(BUILD_DIR)/6_final.lefs \
 	  -rd out_file=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
 
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha

@@ -38,6 +38,7 @@ proc write_outputs {} {
 if {![llength $violations]} {
   puts "eco: no setup or hold violation at either corner, so the final database goes on unchanged"
   write_outputs
+  file copy -force $build_dir/6_final.spef $build_dir/7_eco.spef
   stage_report eco [list changed_cells 0 rerouted_nets 0]
 } else {
   puts "eco: repairing [join $violations {, }]"

@@ -9,7 +9,7 @@ SCAN_REPORT ?= $(dir $(DATABASE))reports/scan_chains.txt
 OWN_DIR := build/own-checks
 OWN_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: check-slvt check-read-path check-scan own-checks-bad
+.PHONY: check-slvt check-read-path check-scan check-floorplan own-checks-bad
 
 check-slvt:
 	mkdir -p $(OWN_DIR)
@@ -19,6 +19,10 @@ check-read-path:
 	mkdir -p $(OWN_DIR)
 	CHECK_DATABASE=$(DATABASE) $(if $(SPEF),CHECK_SPEF=$(SPEF)) $(OWN_OPENROAD) -log $(OWN_DIR)/read_path_slack.log \
 	  scripts/read_path_slack.tcl
+
+check-floorplan:
+	mkdir -p $(OWN_DIR)
+	CHECK_DATABASE=$(DATABASE) $(OWN_OPENROAD) -log $(OWN_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
 check-scan:
 	bash scripts/scan_shift_sim.sh --database $(DATABASE) --netlist $(NETLIST) --report $(SCAN_REPORT) \
