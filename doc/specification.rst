@@ -585,6 +585,43 @@ Static IR drop must be at most 2% on each rail. The analysis counts each macro a
 
 These macro powers are estimates. The cell power comes from the activity of the sustained workload run.
 
+Feed points
+-----------
+
+The chip feeds the block through micro-bumps that land on its M9 straps. We take a bump pitch of 40 um in both
+directions, VDD and VSS bumps in a checkerboard and a 16 um pad, with the array centred on the die. The pitch, the
+pad and the alignment are integration requirements. The drop from the package to the bumps belongs to the chip's
+share of the budget, so the block's 2% is counted from these points down to the cells.
+
+The die is 267.3 x 133.65 um. With every pad inside it, 7 columns and 3 rows fit, so the first bump (a VDD bump) is at
+(13.65, 26.825) um and the array holds 21 bumps. Bumps of one rail are 56.6 um apart on the diagonal.
+
+The M9 straps are 0.8 um wide, one of each rail every 5.4 um, so a pad covers two or three straps of its own rail.
+M9 is thin, so a pad is not taken as one point. Each strap of the pad's rail that runs fully across the pad gets a
+feed point at the centre of every 4 um of the overlap, which stands for the via array under the pad. Only 19 of the
+49 VDD straps and 20 of the 49 VSS straps lie under a pad of their rail. The others reach the pads only through the
+M8 straps (0.08 um every 10.8 um) and the rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - rail
+     - bumps
+     - pad and strap overlaps
+     - feed points
+   * - VDD
+     - 11
+     - 30
+     - 120
+   * - VSS
+     - 10
+     - 29
+     - 116
+
+``scripts/power_feed_points.tcl`` reads the die and the M9 straps from the database of the power grid stage and
+prints these points for the sign-off configuration.
+
 Size and timing budgets
 =======================
 
