@@ -82,6 +82,24 @@ proc stage_input {default} {
   return $::build_dir/$default
 }
 
+# Signal ports whose net has anything but one buffer on it. Clock ports are left to the tree.
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    lappend names [$bterm getName]
+  }
+  return $names
+}
+
 # REPORTS
 proc time_ps {value} {
   return [format %.1f [expr {$value > 1e29 || $value < -1e29 ? 0.0 : $value}]]

@@ -8,6 +8,17 @@ read_flow_constraints
 restrict_cells
 set_layers
 
+# PORT BUFFERS
+# Placement buffers every port. A database placed without them gets them here, ahead of the
+# repairs below, because hold repair can't add delay at a port that drives its flops directly.
+set unbuffered [unbuffered_ports]
+puts "groute: [llength $unbuffered] ports without their own buffer"
+if {[llength $unbuffered]} {
+  buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 pin_access

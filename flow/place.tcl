@@ -18,6 +18,11 @@ proc slvt_share {} {
   return [list $slvt $cells]
 }
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that hold repair after the tree can add delay
+# between an input port and its flops.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
