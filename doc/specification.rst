@@ -553,8 +553,22 @@ clock gates sit in that tree. The ``cfg_clk`` tree is small and stays in the nor
 Power grid
 ==========
 
-Standard cells get followpin rails on M1 and M2. Straps run on M8 and M9, with via stacks down to the rails and to the
-M4 power pins of the macros. Signals use M1 to M7, and M5 to M7 pass over the macros, which block M1 to M4.
+Standard cells get followpin rails on M1 and M2. Signals use M1 to M7, and M5 to M7 pass over the macros, which block
+M1 to M4. The grid spends its width on M8 and M9, which carry no signals, and keeps its stacks through M3 to M7
+narrow:
+
+- M9 straps are 1.6 um wide, one of each rail every 5.4 um. They take the current from the bumps and run north to
+  south.
+- M8 straps are 0.22 um wide and lie on top of every rail, each on a rail of its own net. M8 runs parallel to the
+  rails and covers about 80% of the block, so it carries the current east to west, over the macros too.
+- M7 straps are 0.16 um wide, one of each rail every 2.7 um. Each crossing of a rail and an M7 strap of its net has a
+  stack of one or two cuts, and each M7 strap has a via to every M8 strap of its net above it. A stack cannot pass
+  through an M8 strap of its own net, so the M7 straps take the rails up to M8.
+- The macros' M4 supply bars are crossed by M5 straps over each macro (0.12 um, one of each rail every 2.16 um),
+  which have a one-row via stack to every M8 strap of their net. Core M7 straps and rail stacks stop at the macro
+  halo.
+
+The narrow stacks leave most of the M3 to M6 tracks free, and the M7 straps take about a sixth of the M7 tracks.
 
 Static IR drop must be at most 2% on each rail. The analysis counts each macro at its full-activity power:
 
@@ -593,14 +607,14 @@ directions, VDD and VSS bumps in a checkerboard and a 16 um pad, with the array 
 pad and the alignment are integration requirements. The drop from the package to the bumps belongs to the chip's
 share of the budget, so the block's 2% is counted from these points down to the cells.
 
-The die is 267.3 x 133.65 um. With every pad inside it, 7 columns and 3 rows fit, so the first bump (a VDD bump) is at
-(13.65, 26.825) um and the array holds 21 bumps. Bumps of one rail are 56.6 um apart on the diagonal.
+The die is 267.84 x 133.92 um. With every pad inside it, 7 columns and 3 rows fit, so the first bump (a VDD bump) is
+at (13.92, 26.96) um and the array holds 21 bumps. Bumps of one rail are 56.6 um apart on the diagonal.
 
-The M9 straps are 0.8 um wide, one of each rail every 5.4 um, so a pad covers two or three straps of its own rail.
+The M9 straps are 1.6 um wide, one of each rail every 5.4 um, so a pad covers two or three straps of its own rail.
 M9 is thin, so a pad is not taken as one point. Each strap of the pad's rail that runs fully across the pad gets a
 feed point at the centre of every 4 um of the overlap, which stands for the via array under the pad. Only 19 of the
-49 VDD straps and 20 of the 49 VSS straps lie under a pad of their rail. The others reach the pads only through the
-M8 straps (0.08 um every 10.8 um) and the rails.
+49 VDD straps and 18 of the 49 VSS straps lie under a pad of their rail. The others reach the pads through the M8
+straps over the rails.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +630,8 @@ M8 straps (0.08 um every 10.8 um) and the rails.
      - 120
    * - VSS
      - 10
-     - 29
-     - 116
+     - 26
+     - 104
 
 ``scripts/power_feed_points.tcl`` reads the die and the M9 straps from the database of the power grid stage and
 prints these points for the sign-off configuration.

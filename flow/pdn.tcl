@@ -12,29 +12,33 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 
 # CORE GRID
-# Rails on M1 and M2 under every row, straps on M8 and M9, and via stacks from the M2 rails
-# to the M9 straps. M3 to M7 carry signals only. M8 runs parallel to the rails, so a wide M8
-# strap would cut the stacks of every rail beneath it: the M8 straps are narrow and lie midway
-# between two rails, on a pitch of 40 rows.
+# Every M2 rail has an M8 strap of its own net on top of it, 0.22 um wide, so M8 covers 80% of
+# the core and carries the current across the block. pdngen builds no stack through a strap of
+# the same net, so the rails reach M8 through narrow M7 straps instead: a one-cut stack at each
+# crossing of a rail and an M7 strap of its net, and a via from each M7 strap to every M8 strap
+# above it. Narrow stacks at 2.7 um keep most of the M3 to M6 tracks free, and the M7 straps
+# take about a sixth of the M7 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing [expr {6 * $row_height - 0.08}] \
-  -pitch [expr {40 * $row_height}] -offset [expr {$row_height / 2 - 0.04}]
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 1.19 -pitch 2.7 -offset 1.72
+add_pdn_stripe -grid core -layer M8 -width 0.22 -spacing 0.05 -pitch [expr {2 * $row_height}] \
+  -offset [expr {$row_height - 0.11}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # The fakeram supply pins are M4 bars across the macro. M5 straps over each macro take them up
-# to the core grid's M8 straps. A direct M5 to M9 connection would make pdngen cut the core
-# grid's M8 straps over every macro.
+# to the core grid's M8 straps, which run on over the macros. The macro grid keeps M6 and M7
+# over the macro and its halo to itself, so no core M7 strap or stack lies there.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $design_macros \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.36 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 1
 
 pdngen
 
