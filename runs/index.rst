@@ -69,3 +69,11 @@ Records:
 - ``r2_global_place.rst``: the read scheduler's loop in cycle 3, 45 levels deep.
 - ``r3_place.rst``: the first placed run, and why setup repair could not close the read scheduler.
 - ``r4_place.rst``: the rebuilt read scheduler brings placed setup to -0.23 ps.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f006428``, the RTL of runs R4 and R5. On that RTL the bench passes every run, the
+coverage check passes (99.9% of lines and 99.7% of branches, with no exclusion), the mutants check passes, and the
+final netlist of the placed database matches the RTL in the ``rtl`` check. From now on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs the coverage check as well.

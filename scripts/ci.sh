@@ -23,8 +23,8 @@ step() {
 }
 
 # FUNCTION AND FLOW SIDE BY SIDE
-# The bench and mutants take one to four cores and the flow eight, so the two run at once.
-( step function signoff run signoff/afe.toml --only lock,design,bench,mutants ) >build/ci/function.out 2>&1 &
+# The bench, mutants and coverage take one to four cores and the flow eight, so the two run at once.
+( step function signoff run signoff/afe.toml --only lock,design,bench,mutants,coverage ) >build/ci/function.out 2>&1 &
 function_job=$!
 step flow make flow-ci
 step early make early
