@@ -82,6 +82,15 @@ proc stage_input {default} {
   return $::build_dir/$default
 }
 
+# Hold repair may use the platform's delay cells, which the xp rule of restrict_cells bars
+# elsewhere. Each gives three to four times the delay of a BUFx2 in about the same area.
+proc repair_hold {buffer_percent} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $buffer_percent -verbose
+  set_dont_use $delay_cells
+}
+
 # Signal ports whose net has anything but one buffer on it. Clock ports are left to the tree.
 proc unbuffered_ports {} {
   set clock_ports {}

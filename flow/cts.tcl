@@ -89,7 +89,7 @@ stage_report cts_before_repair
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 -verbose
+repair_hold 30
 detailed_placement
 check_placement -verbose
 

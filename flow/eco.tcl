@@ -53,7 +53,7 @@ if {![llength $violations]} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin_ps -verbose
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5 -verbose
+  repair_hold 5
 
   # Unchanged cells are locked, so that only new and resized cells move in legalisation.
   set locked {}

@@ -34,7 +34,7 @@ set overflow [routed_overflow {global_route -end_incremental -congestion_report_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $groute_tns_percent -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 -verbose
+repair_hold 30
 global_route -start_incremental
 detailed_placement
 set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt}]
