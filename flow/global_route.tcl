@@ -33,7 +33,10 @@ detailed_placement
 set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt}]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $groute_tns_percent -verbose
+# The first phase keeps working the worst path long after moves stop helping it (the fold operand
+# stayed at -30.0 ps from iteration 185 to 620), so the repair is capped. The ECO stage repairs
+# what is left on extracted parasitics.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $groute_tns_percent -max_iterations 300 -verbose
 repair_hold 30
 global_route -start_incremental
 detailed_placement
