@@ -8,7 +8,7 @@ set corner_process {slow SS fast FF}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin_ps 15
+set hold_margin_ps 5                   ;# the ECO stage repairs hold again on extracted parasitics
 
 # GLOBAL ROUTE
 set layer_adjustment 0.25
