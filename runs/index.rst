@@ -63,12 +63,25 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R5
+     - frozen (``f006428``)
+     - global route, stopped in hold repair
+     - -28.7
+     - -0.23
+     - +3.1 (SS)
+     - 0
+     - \-
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
 - ``r2_global_place.rst``: the read scheduler's loop in cycle 3, 45 levels deep.
 - ``r3_place.rst``: the first placed run, and why setup repair could not close the read scheduler.
 - ``r4_place.rst``: the rebuilt read scheduler brings placed setup to -0.23 ps.
+- ``r5_clock_tree.rst``: the clock tree and global route, and the changes to scan enable timing, port buffers,
+  hold repair and the power grid that they called for.
 
 RTL freeze
 ==========

@@ -7,9 +7,10 @@ that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 S
 SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
 `doc/interface.rst`.
 
-**Status: not signed off.** The RTL, its testbench, the constraints and the flow through placement are in place.
-After placement, setup at SS is within 0.3 ps of zero with ideal clocks; the clock tree, routing and the full
-sign-off run are still open.
+**Status: not signed off.** The RTL is frozen (commit `f006428`). Its bench, coverage, mutants and logic checks
+pass in the sign-off. The flow has taken it through the clock tree and global routing (run R5, setup -28.7 ps at
+SS on global-route parasitics), but not yet through detailed routing, so there is no routed database, GDS or full
+sign-off run.
 
 ![placement](runs/place.png)
 
@@ -17,31 +18,35 @@ sign-off run are still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 (placed within -62 ps on the way) | WNS -0.23 ps, TNS -0.28 ps after placement, ideal clocks; routed timing not run | R4 |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +0.09 ps (ideal clocks); after the tree -5.4 ps; global route -28.7 ps (repair capped); routed timing not run | R5 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
-| outline | 2:1, long side north | 263.5 x 131.8 um core | R4 |
-| starting utilization | 54% | 54.0% (59.0% placed) | R4 |
-| SLVT share | at most 25% of cells | 0.7% (579 of 81,554) after placement | R4 |
-| size | about 50,000 instances | 81,358 cells at synthesis (85,660 instances placed), WINDOW_ENTRIES = 24 | R4 |
-| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R4 |
-| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R4 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | grid built; routing not run yet | - |
-| static IR drop | at most 2% per rail | not run yet | - |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 26 of 30 and 18 of 20 mutants caught; coverage passed on an earlier RTL and was not rerun on this one | sign-off function runs |
+| outline | 2:1, long side north | 263.5 x 131.8 um core, 267.84 x 133.92 um die | R5 |
+| starting utilization | 54% | 54.0% (59.0% placed, 65.0% after the tree and hold repair) | R5 |
+| SLVT share | at most 25% of cells | 0.7% after placement, 2.3% after the tree | R5 |
+| size | about 50,000 instances | 81,358 cells at synthesis (85,662 instances placed), WINDOW_ENTRIES = 24 | R5 |
+| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R5 |
+| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R5 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow; the grid also uses M7 straps; detailed routing not run | R5 |
+| static IR drop | at most 2% per rail | own estimate with `analyze_power_grid` on R5's placement (TT, activity 0.1, 142 mW): 1.76% (VDD), 1.81% (VSS) on the current grid; the sign-off's ir check not run | R5 placement |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
 
-Figures from the bench come from `signoff run --only design,bench` on the committed RTL. Timing at placement uses
-ideal clocks and estimated wires, so it is only a guide to sign-off.
+Figures from the bench come from `signoff run --only design,bench` on the committed RTL. Timing figures are the
+flow's own, on placement or global-route parasitics, so they are only a guide to sign-off.
 
 ## Open items
 
-- Clock tree, global and detailed routing, fill, GDS and the ECO stage are scripted (`flow/`) but have not run end
-  to end on the design, so there is no routed database, no extracted timing, hold, IR drop, DRC or LVS result yet.
-- `make signoff` (the whole sign-off and the own scan, SLVT and read-path checks on the final database) does not
-  exist yet. RTL freeze has not been declared.
+- No routed database yet. Detailed routing, fill, GDS, the ECO stage and `make signoff` (the full sign-off run and
+  the own checks on the final database) have not run end to end, so extracted timing, hold, power, IR drop, DRC,
+  LVS, the scan shift simulation and the read-path slack on the routed database are all open. The runs after R5
+  use the changes listed in its record (port buffers, hold repair with delay cells, a 5 ps hold margin, the new
+  power grid), which are not yet proven through routing.
+- Hold repair after the clock tree needs thousands of cells, because the 5% derates act on about 500 ps of clock
+  latency across branches that share only the root. A shorter tree is the better fix and has not been tried.
+- The static drop of the current grid is an own estimate (1.8%) at an assumed activity, close to the 2% limit.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
-- CI takes about 40 minutes, twice its aim, mostly in routability-driven global placement.
+- CI takes about 35 minutes, against an aim of 20, mostly in routability-driven global placement.
 - Skew and insertion delay at the port registers are left to the sign-off's clocks check, which measures them.
 
 ## Memory map
@@ -67,10 +72,12 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench and mutants; the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
 | `make synth floorplan pdn place` | the flow stages, one Tcl script each in `flow/`, databases in `build/afe/` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make signoff-function` | the bench, coverage and mutants through `signoff` |
+| `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` and the own checks on the final database; a miss passes only where `signoff/pending` lists it |
+| `make check-scan check-slvt check-read-path check-floorplan check-reset-x` | the own checks one at a time |
 
 `build/` may be a link to a folder outside the checkout. Stage outputs are never committed.
 
