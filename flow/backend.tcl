@@ -91,7 +91,7 @@ proc repair_hold {buffer_percent} {
   set_dont_use $delay_cells
 }
 
-# Signal ports whose net has anything but one buffer on it. Clock ports are left to the tree.
+# Signal ports whose net has anything but one buffer or delay cell on it. Clock ports are left to the tree.
 proc unbuffered_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -103,7 +103,8 @@ proc unbuffered_ports {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
-    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+    if {[llength $iterms] == 1 && ([string match BUF* $master] || [string match HB* $master])} continue
     lappend names [$bterm getName]
   }
   return $names
