@@ -74,6 +74,17 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R6
+     - frozen (``f006428``)
+     - global route, passed its gate
+     - -33.3
+     - -1.49
+     - +4.8
+     - 0
+     - \-
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -82,6 +93,8 @@ Records:
 - ``r4_place.rst``: the rebuilt read scheduler brings placed setup to -0.23 ps.
 - ``r5_clock_tree.rst``: the clock tree and global route, and the changes to scan enable timing, port buffers,
   hold repair and the power grid that they called for.
+- ``r6_global_route.rst``: the new grid, port buffers and delay cells through global route, which the run passed
+  with no overflow.
 
 RTL freeze
 ==========

@@ -1,6 +1,6 @@
-=====================================================
+==========================================================
 R5: the frozen RTL through the clock tree and global route
-=====================================================
+==========================================================
 
 R5 is the first run of the frozen RTL past placement. Synthesis to placement ran from a clean checkout of commit
 ``de40ce9`` (the flow of R4), the clock tree from ``1ac2c1b``, and global routing from ``85cbcd1``. It was stopped

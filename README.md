@@ -7,27 +7,27 @@ that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 S
 SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
 `doc/interface.rst`.
 
-**Status: not signed off.** The RTL is frozen (commit `f006428`). Its bench, coverage, mutants and logic checks
-pass in the sign-off. The flow has taken it through the clock tree and global routing (run R5, setup -28.7 ps at
-SS on global-route parasitics), but not yet through detailed routing, so there is no routed database, GDS or full
-sign-off run.
+**Status: not signed off.** The RTL is frozen (commit `f006428`). Its bench, coverage and mutants pass in the
+sign-off, and so does the rtl check on its scan netlist. The flow has taken it through the clock tree and global routing (run R6: no overflow, setup
+-33.3 ps at SS and hold +4.8 ps at FF on global-route parasitics), but not yet through detailed routing, so there is
+no routed database, GDS or full sign-off run.
 
-![placement](runs/place.png)
+![placement of run R6](runs/r6_place.png)
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +0.09 ps (ideal clocks); after the tree -5.4 ps; global route -28.7 ps (repair capped); routed timing not run | R5 |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +1.2 ps (ideal clocks); after the tree -13.1 ps; global route -33.3 ps (TNS -1.49 ns); routed timing not run | R6 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
-| outline | 2:1, long side north | 263.5 x 131.8 um core, 267.84 x 133.92 um die | R5 |
-| starting utilization | 54% | 54.0% (59.0% placed, 65.0% after the tree and hold repair) | R5 |
-| SLVT share | at most 25% of cells | 0.7% after placement, 2.3% after the tree | R5 |
-| size | about 50,000 instances | 81,358 cells at synthesis (85,662 instances placed), WINDOW_ENTRIES = 24 | R5 |
-| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R5 |
-| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R5 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow; the grid also uses M7 straps; detailed routing not run | R5 |
+| outline | 2:1, long side north | 263.5 x 131.8 um core, 267.84 x 133.92 um die | R6 |
+| starting utilization | 54% | 54.0% (59.1% placed, 64.4% after global route) | R6 |
+| SLVT share | at most 25% of cells | 0.7% after placement, 2.7% after global route | R6 |
+| size | about 50,000 instances | 81,358 cells at synthesis (86,173 instances placed), WINDOW_ENTRIES = 24 | R6 |
+| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
+| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow (30.5% of resources); the grid also uses M7 straps; detailed routing not run | R6 |
 | static IR drop | at most 2% per rail | own estimate with `analyze_power_grid` on R5's placement (TT, activity 0.1, 142 mW): 1.76% (VDD), 1.81% (VSS) on the current grid; the sign-off's ir check not run | R5 placement |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
@@ -39,11 +39,12 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 - No routed database yet. Detailed routing, fill, GDS, the ECO stage and `make signoff` (the full sign-off run and
   the own checks on the final database) have not run end to end, so extracted timing, hold, power, IR drop, DRC,
-  LVS, the scan shift simulation and the read-path slack on the routed database are all open. The runs after R5
-  use the changes listed in its record (port buffers, hold repair with delay cells, a 5 ps hold margin, the new
-  power grid), which are not yet proven through routing.
-- Hold repair after the clock tree needs thousands of cells, because the 5% derates act on about 500 ps of clock
-  latency across branches that share only the root. A shorter tree is the better fix and has not been tried.
+  LVS, the scan shift simulation and the read-path slack on the routed database are all open. Run R6 passed the
+  global route stage's gate and is the starting point for detailed routing.
+- The clock latency is about 500 ps, and the 5% derates on it across branches that share only the root drive hold
+  repair (1,537 delay cells after the tree in R6). Clock gates are clocked 100 to 160 ps ahead of their registers,
+  so gate enables are among the worst setup paths after the tree. A shorter tree has not been tried.
+- Setup after global route is -33.3 ps (fold adder), left to the ECO stage on extracted parasitics.
 - The static drop of the current grid is an own estimate (1.8%) at an assumed activity, close to the 2% limit.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
 - CI takes about 35 minutes, against an aim of 20, mostly in routability-driven global placement.
