@@ -57,13 +57,15 @@ platform and drops both.
 
 | logical array | before the release | now | depth x width | read-path slack at SS |
 |---|---|---|---|---|
-| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +577 (bank 0), +640 (bank 1) |
-| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +279 (bank 0), +304 (bank 1) |
-| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +742 |
+| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +426 (bank 0), +537 (bank 1) |
+| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +219 (bank 0), +247 (bank 1) |
+| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +706 |
 
-The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the R4 placement
-(ideal clocks, placement parasitics). The macros have a typical timing view only, so these figures are estimates
-with a 10% derate on the macro.
+The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the global-route
+database of run R6 (propagated clocks, global-route parasitics, not yet extracted). The macros have a typical
+timing view only, so these figures are estimates with a 10% derate on the macro. The same run gives the macros'
+input paths (address, enable, write data) +5.7 ps (payload bank 0), +6.3 ps (payload bank 1), -5.5 ps (metadata
+bank 0), +6.3 ps (metadata bank 1) and +492 ps (group store).
 
 ## Building and testing
 
