@@ -206,7 +206,7 @@ proc clock_source {iterm} {
   }
   return ""
 }
-# The next SI from a QN, through any buffers that repair put on the chain.
+# The next SI from a QN, through any buffers that repair put on the chain or on the QN's functional loads.
 proc next_in_chain {net} {
   foreach iterm [driven_loads $net] {
     set inst [$iterm getInst]
@@ -214,7 +214,10 @@ proc next_in_chain {net} {
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
     if {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { return [next_in_chain [$output getNet]] }
+        if {![$output isOutputSignal]} continue
+        # A buffer that drives only functional loads leads nowhere: the other loads are tried next.
+        set found [next_in_chain [$output getNet]]
+        if {$found ne ""} { return $found }
       }
     }
   }
