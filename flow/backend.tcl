@@ -11,12 +11,24 @@ set clock_wire_layer M5
 set hold_margin_ps 5                   ;# the ECO stage repairs hold again on extracted parasitics
 
 # GLOBAL ROUTE
-set layer_adjustment 0.25
+# Capacity held back from global routing on each layer. Run R6 routed globally at 0.25 on every layer
+# with M2 and M3 half used and M5 to M7 nearly empty; its detailed route then found 62,166
+# violations after the first pass, most of them on M2 and M3. M2 and M3 are held back more, so
+# that global routing moves wires up to M4 to M7: on R6's clock-tree database the global demand on
+# M2 fell from 340,820 to 256,255 and on M3 from 459,515 to 394,513, with no overflow, and the
+# first pass reached 30% after 12 min 10 s with 12,564 violations (R6: 15 min 20 s, 14,057).
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set groute_wns_floor_ps -50
 set groute_hold_floor_ps -10
 # Setup repair on global-route parasitics managed about seven moves a minute at 53,000 cells, so it
 # takes the worst tenth of the failing endpoints. The tree stage has repaired them all on placement.
 set groute_tns_percent 10
+
+# DETAILED ROUTE
+# Number of passes of the detailed router (-droute_end_iter counts them). Run R6's first pass took
+# 2 h 30 min at 8 threads and left 62,166 violations, and a second pass on a smaller design cost as
+# much as its first, so the stage stops after the first pass and the later stages list what is left.
+set droute_end_iter 1
 
 # FILL AND EXTRACTION
 # Filler follows the implant of its neighbours, so every Vt in the design needs its own.
@@ -75,6 +87,12 @@ proc read_flow_constraints {} {
 proc set_layers {} {
   global min_routing_layer max_routing_layer clock_routing_layers
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
+}
+
+proc set_layer_adjustments {} {
+  dict for {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 proc stage_input {default} {

@@ -8,7 +8,7 @@ set_layers
 if {![grt::have_routes]} { error "droute: the database holds no global routes" }
 
 # DETAILED ROUTE
-set route_options [list -output_drc $report_dir/droute_drc.rpt -verbose 1]
+set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS

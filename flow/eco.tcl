@@ -51,6 +51,7 @@ if {![llength $violations]} {
 
   # REPAIR
   remove_fillers
+  set_layer_adjustments
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin_ps -verbose
   repair_hold 5
@@ -90,7 +91,7 @@ if {![llength $violations]} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
   # DETAILED ROUTE
-  set route_options [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+  set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
     detailed_route {*}$route_options

@@ -20,7 +20,7 @@ if {[llength $unbuffered]} {
 }
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_layer_adjustments
 pin_access
 set overflow [routed_overflow {global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose}]
 estimate_parasitics -global_routing
