@@ -85,6 +85,17 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R7
+     - frozen (``f006428``)
+     - detailed route of R6, first pass, stopped at the second
+     - \-
+     - \-
+     - \-
+     - 0
+     - 62,166 (router)
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -95,6 +106,8 @@ Records:
   hold repair and the power grid that they called for.
 - ``r6_global_route.rst``: the new grid, port buffers and delay cells through global route, which the run passed
   with no overflow.
+- ``r7_detailed_route.rst``: the first detailed-routing pass, trials of a sparser grid and of per-layer
+  global-route adjustments, and the one-pass limit on the stage.
 
 RTL freeze
 ==========

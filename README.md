@@ -8,9 +8,11 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 `doc/interface.rst`.
 
 **Status: not signed off.** The RTL is frozen (commit `f006428`). Its bench, coverage and mutants pass in the
-sign-off, and so does the rtl check on its scan netlist. The flow has taken it through the clock tree and global routing (run R6: no overflow, setup
--33.3 ps at SS and hold +4.8 ps at FF on global-route parasitics), but not yet through detailed routing, so there is
-no routed database, GDS or full sign-off run.
+sign-off, and so does the rtl check on its scan netlist. The flow has taken it through the clock tree and global
+routing (run R6: no overflow, setup -33.3 ps at SS and hold +4.8 ps at FF on global-route parasitics). Detailed
+routing has not ended yet: its first pass on R6's database took 2 h 30 min and left 62,166 violations, and the
+run was stopped at the start of the second (run R7). The stage now stops after one pass. So there is no routed
+database, GDS or full sign-off run yet.
 
 ![placement of run R6](runs/r6_place.png)
 
@@ -27,7 +29,7 @@ no routed database, GDS or full sign-off run.
 | size | about 50,000 instances | 81,358 cells at synthesis (86,173 instances placed), WINDOW_ENTRIES = 24 | R6 |
 | macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow (30.5% of resources); the grid also uses M7 straps; detailed routing not run | R6 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow (30.5% of resources); the grid also uses M7 straps; detailed routing's first pass left 62,166 violations, three quarters on M2 and M3 | R6, R7 |
 | static IR drop | at most 2% per rail | own estimate with `analyze_power_grid` on R5's placement (TT, activity 0.1, 142 mW): 1.76% (VDD), 1.81% (VSS) on the current grid; the sign-off's ir check not run | R5 placement |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
@@ -37,10 +39,15 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 ## Open items
 
-- No routed database yet. Detailed routing, fill, GDS, the ECO stage and `make signoff` (the full sign-off run and
-  the own checks on the final database) have not run end to end, so extracted timing, hold, power, IR drop, DRC,
-  LVS, the scan shift simulation and the read-path slack on the routed database are all open. Run R6 passed the
-  global route stage's gate and is the starting point for detailed routing.
+- No routed database yet. Detailed routing's first pass takes about two and a half hours at 8 threads on this
+  design, and a full route did not fit in a working session (run R7). The stage now stops after one pass, so the
+  first routed database will carry the violations that the pass leaves. Fill, GDS, the ECO stage and
+  `make signoff` (the full sign-off run and the own checks on the final database) have not run end to end, so
+  extracted timing, hold, power, IR drop, DRC, LVS, and the scan shift simulation and read-path slack on the
+  routed database are all open. On R6's global-route netlist the scan shift simulation passes through all eight
+  chains (973 s), and the floorplan check finds all 19,662 scan flops on their chains.
+- The power grid's 36,803 stacks from the rails to M7 slow detailed routing a little (about a tenth, trial T1 in
+  R7), but a grid with half of them misses the 2% drop in the own estimate (2.92% and 3.95%), so it stays.
 - The clock latency is about 500 ps, and the 5% derates on it across branches that share only the root drive hold
   repair (1,537 delay cells after the tree in R6). Clock gates are clocked 100 to 160 ps ahead of their registers,
   so gate enables are among the worst setup paths after the tree. A shorter tree has not been tried.
