@@ -33,7 +33,8 @@ proc is_register_clock {iterm} {
   return [expr {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]}]
 }
 
-# Leaf nets of the tree below a root net, with the place of each leaf's driver.
+# Leaf nets of the tree below a root net, reached through buffers and inverters only, with the
+# place of each leaf's driver.
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -48,7 +49,9 @@ proc tree_leaves {root} {
       if {![$iterm isInputSignal]} continue
       if {[is_register_clock $iterm]} { set is_leaf 1; continue }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
+      # Only the tree's buffers and inverters lead on: a leaf behind a clock gate would clock the
+      # macro only while that gate is open.
+      if {![regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
       }
