@@ -96,6 +96,17 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R8
+     - frozen (``f006428``)
+     - detailed route of trial T2, stopped at 60% of the first pass; SRAM clocks on gated leaves
+     - -33.7 (global route)
+     - -0.93 (global route)
+     - +4.8 (global route)
+     - 0
+     - 23,790 at 60% (router)
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -107,7 +118,8 @@ Records:
 - ``r6_global_route.rst``: the new grid, port buffers and delay cells through global route, which the run passed
   with no overflow.
 - ``r7_detailed_route.rst``: the first detailed-routing pass, trials of a sparser grid and of per-layer
-  global-route adjustments, and the one-pass limit on the stage.
+  global-route adjustments, the one-pass limit on the stage, and run R8, beside which the logic checks found
+  SRAMs clocked from gated leaves.
 
 RTL freeze
 ==========

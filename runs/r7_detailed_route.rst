@@ -124,8 +124,25 @@ Changes
   repair) the first pass took 22 min and left 29,963 violations, and the second ran at the same rate (23,709
   violations at 30%, 25 min a pass) until it was stopped.
 
-Next run
---------
+Run R8, and a clock fault found beside it
+------------------------------------------
 
-Run R8 starts from T2's global-route database (the stage script of commit ``24651fb``, run at 4 threads) in place
-of R6's, with ``make droute finish`` at ``24651fb``. Its result is not in this record.
+Run R8 started from T2's global-route database (the stage script of commit ``24651fb``, run at 4 threads) in place
+of R6's, with ``make droute finish`` at ``24651fb``. Its first pass reached 40% after 21 min 8 s (12,564
+violations) and 60% after 42 min 20 s (23,790 violations).
+
+Beside it, the sign-off's logic checks ran on T2's global-route database (``signoff run --only`` with a scratch
+configuration that names it): ``size``, ``structure`` and ``crossings`` passed, ``equiv`` failed on six macro clock
+inputs that differ from the synthesised netlist (it reads the final netlist with ``scan_en`` at 0), and
+``gatesim`` failed 10 of its 22 items (every bench test on the final netlist, from every start). The clock tree
+stage had hung seven of the twelve SRAMs' clock pins on leaves behind clock gates (``sequence_queue``'s
+``bypass_clk`` and ``push_data_clk``), because its search for the nearest register leaf walked through the gates.
+R6's clock-tree database, which R7 and R8 start from, carries the fault (shown below); R5's tree was built by the
+same search and was not examined. The ``rtl`` check was stopped
+before it ended.
+
+The search now follows only the tree's buffers and inverters (commit ``957e7f4``). On R6's clock-tree database it
+finds 476 ungated leaves below ``clk``, and the seven SRAMs were on none of them; in the placed database all twelve
+SRAM clock pins are on the ``clk`` port's net. R8 was stopped at 60% of its first pass, and the flow was started
+again from the clock tree stage (R6's placement, ``make droute`` at ``957e7f4``); that run's result is not in this
+record.

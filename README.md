@@ -11,8 +11,10 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 sign-off, and so does the rtl check on its scan netlist. The flow has taken it through the clock tree and global
 routing (run R6: no overflow, setup -33.3 ps at SS and hold +4.8 ps at FF on global-route parasitics). Detailed
 routing has not ended yet: its first pass on R6's database took 2 h 30 min and left 62,166 violations, and the
-run was stopped at the start of the second (run R7). The stage now stops after one pass. So there is no routed
-database, GDS or full sign-off run yet.
+run was stopped at the start of the second (run R7). The stage now stops after one pass. The sign-off's equiv and
+gatesim checks on the global-route netlist of run R8 found seven SRAMs clocked from gated leaves of the tree;
+the clock tree stage is fixed (commit `957e7f4`), and the clock tree of R6, which R7 and R8 use, carries the fault. So there is no
+routed database, GDS or full sign-off run yet.
 
 ![placement of run R6](runs/r6_place.png)
 
@@ -46,6 +48,8 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
   extracted timing, hold, power, IR drop, DRC, LVS, and the scan shift simulation and read-path slack on the
   routed database are all open. On R6's global-route netlist the scan shift simulation passes through all eight
   chains (973 s), and the floorplan check finds all 19,662 scan flops on their chains.
+- On R8's global-route netlist the sign-off's size, structure and crossings checks pass; equiv and gatesim fail
+  because of the SRAM clock fault above, which is fixed in the flow but not yet in a run.
 - The power grid's 36,803 stacks from the rails to M7 slow detailed routing a little (about a tenth, trial T1 in
   R7), but a grid with half of them misses the 2% drop in the own estimate (2.92% and 3.95%), so it stays.
 - The clock latency is about 500 ps, and the 5% derates on it across branches that share only the root drive hold
