@@ -144,5 +144,10 @@ before it ended.
 The search now follows only the tree's buffers and inverters (commit ``957e7f4``). On R6's clock-tree database it
 finds 476 ungated leaves below ``clk``, and the seven SRAMs were on none of them; in the placed database all twelve
 SRAM clock pins are on the ``clk`` port's net. R8 was stopped at 60% of its first pass, and the flow was started
-again from the clock tree stage (R6's placement, ``make droute`` at ``957e7f4``); that run's result is not in this
-record.
+again from the clock tree stage (R6's placement, ``make droute`` at ``957e7f4``, run R9).
+
+R9's clock tree stage hung all twelve SRAM clock pins on ungated leaves of ``clk`` (8 to 42 um from their
+drivers; the four payload macros of bank 1 share one leaf). Before repair, setup was -193.0 ps and hold -159.3 ps
+at SS and -135.0 ps at FF (R6: -193.0, -68.8 and -65.3); after repair, setup -13.1 ps (TNS -0.28 ns) and hold
+-40.8 ps at SS and -46.0 ps at FF (R6: -5.5 and -14.4), at 96,892 cells and 64.2% utilization. The hold misses
+have not been read yet. Global routing of R9 had not ended when the working time ran out.
