@@ -16,14 +16,12 @@ if ! make gds views; then
 fi
 
 # SIGN-OFF COMMAND
-signoff run signoff/afe.toml -j 4 2>&1 | tee "$build/signoff.log"
-verdict=$(grep -E '^SIGNOFF ' "$build/signoff.log" | tail -n 1)
-case $verdict in
-    "SIGNOFF PASS"*) ;;
-    "SIGNOFF OPEN"*) open=$((open + 1)) ;;
-    *) failed=$((failed + 1)); verdict=${verdict:-"no verdict line"} ;;
-esac
-echo "signoff: sign-off run: $verdict"
+# It runs in the background while the own checks below run, and is judged after them. RECORD=1 renews
+# runs/signoff.csv from this run's figures.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then record=(--record); fi
+signoff run signoff/afe.toml -j 4 "${record[@]}" > "$build/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # OWN CHECKS
 # A miss that signoff/pending lists under the check's key is open, any other is a failure.
@@ -49,6 +47,17 @@ own slvt_share make check-slvt DATABASE=$final
 own read_path_slack make check-read-path DATABASE=$final SPEF=build/afe/7_eco.spef
 own floorplan make check-floorplan DATABASE=$final
 own bad_inputs make own-checks-bad DATABASE=$final NETLIST=build/afe/7_eco.v
+
+# VERDICT OF THE SIGN-OFF COMMAND
+wait "$signoff_pid"
+cat "$build/signoff.log"
+verdict=$(grep -E '^SIGNOFF ' "$build/signoff.log" | tail -n 1)
+case $verdict in
+    "SIGNOFF PASS"*) ;;
+    "SIGNOFF OPEN"*) open=$((open + 1)) ;;
+    *) failed=$((failed + 1)); verdict=${verdict:-"no verdict line"} ;;
+esac
+echo "signoff: sign-off run: $verdict"
 
 echo "signoff: $failed failed, $open open"
 [ "$failed" -eq 0 ]
