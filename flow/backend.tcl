@@ -25,10 +25,11 @@ set groute_hold_floor_ps -10
 set groute_tns_percent 10
 
 # DETAILED ROUTE
-# Number of passes of the detailed router (-droute_end_iter counts them). Run R6's first pass took
-# 2 h 30 min at 8 threads and left 62,166 violations, and a second pass on a smaller design cost as
-# much as its first, so the stage stops after the first pass and the later stages list what is left.
-set droute_end_iter 1
+# Last pass of the detailed router, counted from 0 (-droute_end_iter): with 1, run R9's router went on
+# to a second pass after its first, and on a small probe design 0 stopped after the first. A first pass
+# takes about 2 h 30 min at 8 threads on this design (runs R7 and R9) and the second ran slower, so the
+# stage stops after the first pass, and the later stages list what is left.
+set droute_end_iter 0
 
 # FILL AND EXTRACTION
 # Filler follows the implant of its neighbours, so every Vt in the design needs its own.

@@ -107,6 +107,17 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R9
+     - frozen (``f006428``)
+     - clock tree, global route and the first detailed-routing pass on R6's placement; stopped in the second pass
+     - -42.9 (global route)
+     - -0.26 (global route)
+     - +4.1 (global route)
+     - 0
+     - 54,511 after the first pass (router)
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -120,6 +131,8 @@ Records:
 - ``r7_detailed_route.rst``: the first detailed-routing pass, trials of a sparser grid and of per-layer
   global-route adjustments, the one-pass limit on the stage, and run R8, beside which the logic checks found
   SRAMs clocked from gated leaves.
+- ``r9_detailed_route.rst``: the SRAMs on ungated leaves, whose logic checks now pass on the global-route
+  netlist; the first detailed-routing pass of R9, the router's pass limit, and what the next runs have to answer.
 
 RTL freeze
 ==========
