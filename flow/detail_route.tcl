@@ -1,6 +1,12 @@
 source flow/load.tcl
 source flow/backend.tcl
 
+# One pass of the router kept eight threads busy for 2 h 26 min in run R9 (18 h 37 min of CPU time), so
+# this stage alone runs at twelve, which leaves room on a machine of 15 cores. The count is fixed here,
+# since the router's result follows it.
+set droute_threads 12
+set_thread_count $droute_threads
+
 load_stage [stage_input 5_2_groute.odb]
 apply_rc
 read_flow_constraints
@@ -11,14 +17,25 @@ if {![grt::have_routes]} { error "droute: the database holds no global routes" }
 set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
+set violations [drt::detailed_route_num_drvs]
+# A failed check below would make the stage's database go, so the pass's result is kept apart first.
+write_db $build_dir/5_3_droute_pass.odb
+
 # ANTENNAS
-# Each diode that repair adds needs another routing pass.
-for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
-  detailed_route {*}$route_options
+# Each diode that repair adds needs another routing pass, and each such pass on this design costs a
+# good part of the first one (record R9). While the router leaves violations, a later pass rewires
+# the nets around them, so antennas are repaired only on a route that the router left clean; until
+# then the check below counts them and the stage report lists them.
+if {$violations == 0} {
+  for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
+    detailed_route {*}$route_options
+  }
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  puts "droute: $violations router violations left after pass $droute_end_iter, so antenna repair waits for a clean route"
 }
 set antennas [check_antennas -report_file $report_dir/droute_antennas.txt]
 
-set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 if {$unrouted} { error "droute: $unrouted nets without wires" }
 
