@@ -37,24 +37,24 @@ proc write_outputs {} {
 
 # An ECO's routing runs the router again over the whole design, which on this design costs a good part
 # of a first pass (record R9), and the wires around any violation that the router left change again
-# when it is cleared. So timing is repaired here only on a route whose markers the final stage counted
-# as none; otherwise the final database goes on unchanged and the stage report says why.
+# when it is cleared. So timing is repaired here only on a route that the router left clean; otherwise
+# the final database goes on unchanged and the stage report says why.
 set handle [open $report_dir/finish.txt]
 set finish_report [read $handle]
 close $handle
-if {![regexp -line {^drc_markers\s+(\d+)$} $finish_report -> drc_markers]} {
-  error "eco: the final stage's report has no drc_markers line"
+if {![regexp -line {^router_violations\s+(\d+)$} $finish_report -> router_violations]} {
+  error "eco: the final stage's report has no router_violations line"
 }
 
-if {![llength $violations] || $drc_markers > 0} {
+if {![llength $violations] || $router_violations > 0} {
   if {[llength $violations]} {
-    puts "eco: [join $violations {, }] left unrepaired, since the final stage counted $drc_markers routing markers"
+    puts "eco: [join $violations {, }] left unrepaired, since the router left $router_violations violations"
   } else {
     puts "eco: no setup or hold violation at either corner, so the final database goes on unchanged"
   }
   write_outputs
   file copy -force $build_dir/6_final.spef $build_dir/7_eco.spef
-  stage_report eco [list changed_cells 0 rerouted_nets 0 unrepaired [llength $violations] drc_markers $drc_markers]
+  stage_report eco [list changed_cells 0 rerouted_nets 0 unrepaired [llength $violations] router_violations $router_violations]
 } else {
   puts "eco: repairing [join $violations {, }]"
 
