@@ -271,17 +271,7 @@ foreach layer [list $min_routing_layer $max_routing_layer {*}$clock_routing_laye
   set level [[$tech findLayer $layer] getRoutingLevel]
   check {$level >= $bottom && $level <= $top} "signal layer $layer within M1 to M7"
 }
-set high 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach box [$wire getShapes] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top} { incr high }
-    }
-  }
-}
-check {$high == 0} "no signal wire above M7 ($high shapes)"
+# The routed wires' top layer is the sign-off's routing check (top_layer in its configuration).
 
 if {$failures} {
   puts "check_floorplan: $failures failed"
