@@ -118,6 +118,28 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R10
+     - frozen (``f006428``)
+     - the whole flow from synthesis: one detailed-routing pass, final, ECO (nothing repaired), GDS, views, ``make signoff``
+     - -20.4 (flow's extraction)
+     - -0.05 (flow's extraction)
+     - -5.5 (flow's extraction)
+     - 0
+     - 54,511 after the first pass (router)
+     - 12,060
+     - 81,358
+
+   * - T3
+     - frozen (``f006428``)
+     - trial: chains stitched by leaf after the tree, from R10's placement; clock tree
+     - -16.3 (tree)
+     - -0.14 (tree)
+     - -32.2 (tree)
+     - \-
+     - \-
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -133,6 +155,8 @@ Records:
   SRAMs clocked from gated leaves.
 - ``r9_detailed_route.rst``: the SRAMs on ungated leaves, whose logic checks now pass on the global-route
   netlist; the first detailed-routing pass of R9, the router's pass limit, and what the next runs have to answer.
+- ``r10_routed.rst``: the first routed database and the full sign-off on it, where the router's violations lie,
+  probes of the pass's speed, the delay cells on the scan chains, and trial T3, which stitches the chains by leaf.
 
 RTL freeze
 ==========

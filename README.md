@@ -7,31 +7,32 @@ that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 S
 SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
 `doc/interface.rst`.
 
-**Status: not signed off.** The RTL is frozen (commit `f006428`). Its bench, coverage and mutants pass in the
-sign-off, and so does the rtl check on its scan netlist. The flow has taken it through the clock tree and global
-routing (run R9: no overflow, setup -42.9 ps at SS and hold +4.1 ps at FF on global-route parasitics), and the
-sign-off's equiv and gatesim checks pass on R9's global-route netlist, with all twelve SRAMs clocked from ungated
-leaves of the tree. Detailed routing has not ended: in R9 its first pass took 2 h 26 min at 8 threads and left
-54,511 violations, and the second ran four times slower, so R9 was stopped in it. There is no routed database,
-GDS or full sign-off run yet (records R7 and R9).
+**Status: not signed off.** The RTL is frozen (commit `f006428`). Run R10 took the design from synthesis to a
+routed, streamed layout and ran `make signoff` on it. The detailed route stage stops after one pass of the router
+(1 h 10 min at 12 threads), which leaves 54,511 router violations, so the layout is not clean: the sign-off's
+LVS finds 1,291 shorts, and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold
+by 5.6 ps at FF on the sign-off's extraction. The function, logic, placement, grid, power and parasitic checks
+pass on the routed database, as do the scan shift simulation, the reset check, the SLVT share and the read-path
+check (records R9 and R10; open items below and in `signoff/pending`).
 
-![placement of run R6](runs/r6_place.png)
+![routed layout of run R10](runs/r10_route.png)
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +1.2 ps (ideal clocks, R6); after the tree -13.1 ps; global route -42.9 ps (TNS -0.26 ns); routed timing not run | R9 |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +1.2 ps (ideal clocks); global route -42.9 ps; routed, sign-off extraction -20.4 ps (8 endpoints, TNS -0.05 ns) | R10 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
 | outline | 2:1, long side north | 263.5 x 131.8 um core, 267.84 x 133.92 um die | R6 |
 | starting utilization | 54% | 54.0% (59.1% placed, 64.4% after global route) | R6 |
-| SLVT share | at most 25% of cells | 0.7% after placement (R6), 2.6% after global route (R9) | R6, R9 |
+| hold at FF | WNS >= 0 | -5.6 ps, 27 endpoints (sign-off, routed) | R10 |
+| SLVT share | at most 25% of cells | 2.64% on the routed database | R10 |
 | size | about 50,000 instances | 81,358 cells at synthesis (86,173 instances placed), WINDOW_ENTRIES = 24 | R6 |
 | macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | global route on M2 to M7 with no overflow (32.1% of resources); the grid also uses M7 straps; detailed routing's first pass left 54,511 violations, two thirds of them on M2 and M3, and 8,911 spacing violations on M6 | R9 |
-| static IR drop | at most 2% per rail | own estimate with `analyze_power_grid` on R5's placement (TT, activity 0.1, 142 mW): 1.76% (VDD), 1.81% (VSS) on the current grid; the sign-off's ir check not run | R5 placement |
+| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations (M2 23,615, M3 12,594, M6 spacing to the grid 8,911); LVS 1,291 shorts | R10 |
+| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89% | R10 |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
 
@@ -40,33 +41,24 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 ## Open items
 
-- No routed database yet. On this design one detailed-routing pass takes about two and a half hours at 8
-  threads and 39 GB (runs R7 and R9), and R9's second pass ran four times slower than its first, so a full route
-  does not fit in a working session. The stage now stops after one pass (R9 had run with a setting that
-  allowed two), so the first routed database will carry the violations that the pass leaves. Fill, GDS, the
-  ECO stage and `make signoff` (the full sign-off run and the own checks on the final database) have not run end
-  to end, so extracted timing, hold, power, IR drop, DRC, LVS, and the scan shift simulation and read-path slack
-  on the routed database are all open. On R6's global-route netlist the scan shift simulation passes through
-  all eight chains (973 s), and the floorplan check finds all 19,662 scan flops on their chains.
-- Why a pass is so slow is not settled. A flat ASAP7 block of 59,000 cells has been taken to GDS in about 100
-  minutes on 8 cores. Probes on R9's database (record R9): taking out every stack of the grid makes the first
-  pass only a fifth faster at 30%, though it halves the violations there.
-  One site of placement padding on each side of every cell cuts pin access from 11 minutes to 13 s but
-  leaves the pass no faster. The grid is the larger lever, through the violations that the later passes must
-  clear; a grid with fewer stacks has to be judged by the sign-off's ir check, which needs a routed database.
-- The sign-off's power and ir checks need a routed database; the static drop of the current grid is an own
-  estimate (1.8% on R5's placement at an assumed activity), close to the 2% limit. A grid with half the stacks
-  misses 2% in that estimate (2.92% and 3.95%, trial T1 in R7), so the grid stays until the sign-off's figure is
-  known.
-- The clock latency is about 500 ps, and the 5% derates on it across branches that share only the root drive hold
-  repair (1,552 hold buffers after the tree and 676 more at global route in R9). Clock gates are clocked 100 to
-  160 ps ahead of their registers, so gate enables are among the worst setup paths after the tree. A shorter tree
-  has not been tried.
-- Setup after global route is -42.9 ps (fold adder, and the address inputs of bank 1's payload macros, which
-  share one leaf), left to the ECO stage on extracted parasitics.
+- Routing is not clean. The detailed route stage stops after one pass, which took 1 h 10 min at 12 threads and
+  39 GB in R10 and left 54,511 violations; a second pass ran four times slower in R9. Most M6 and a quarter of M3
+  markers are signal wires against the grid's landing pads, and M2's are between signals. Antenna repair
+  (ASAP7 has no antenna rules, and the check finds none) and the ECO stage's timing repair run only on a clean
+  route, so the setup and hold misses stay unrepaired.
+- The tree and its repairs make the router's pass about three times the work of the placed design's (probes in
+  record R10). The tree's hold repair adds 10,053 delay cells, 8,500 of them on scan paths, since the chains
+  are stitched before the tree. Trial T3 stitches them again by leaf after the tree: 7,300 fewer cells and 62.3%
+  utilization at global route, but the global route missed its -50 ps gate by 1 ps, and T3 is not routed.
+- The final stage's router checker needs more than the machine's 47 GB on the routed database, so the stage
+  takes the router's own count; the sign-off's routing check runs its own.
+- The grid was kept at its stack density because the own estimate on R5's placement read 1.8%. The sign-off's
+  ir check reads 0.9% on both rails on the routed database at its workload, so a grid with fewer stacks, which
+  the router's violations call for, can now be judged by that check.
+- The clock latency is about 500 ps, and the 5% derates across branches that share only the root drive the hold
+  repair. A shorter tree has not been tried.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
 - CI takes about 35 minutes, against an aim of 20, mostly in routability-driven global placement.
-- Skew and insertion delay at the port registers are left to the sign-off's clocks check, which measures them.
 
 ## Memory map
 
@@ -75,15 +67,15 @@ platform and drops both.
 
 | logical array | before the release | now | depth x width | read-path slack at SS |
 |---|---|---|---|---|
-| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +426 (bank 0), +537 (bank 1) |
-| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +219 (bank 0), +247 (bank 1) |
-| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +706 |
+| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +473 (bank 0), +459 (bank 1) |
+| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +253 (bank 0), +265 (bank 1) |
+| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +705 |
 
-The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the global-route
-database of run R6 (propagated clocks, global-route parasitics, not yet extracted). The macros have a typical
-timing view only, so these figures are estimates with a 10% derate on the macro. The same run gives the macros'
-input paths (address, enable, write data) +5.7 ps (payload bank 0), +6.3 ps (payload bank 1), -5.5 ps (metadata
-bank 0), +6.3 ps (metadata bank 1) and +492 ps (group store).
+The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the routed
+database of run R10 with the flow's extraction. The macros have a typical timing view only, so these figures are
+estimates with a 10% derate on the macro. The same run gives the macros' input paths (address, enable, write
+data) +28.6 ps (payload bank 0), -4.2 ps (payload bank 1), +25.4 ps (metadata bank 0), +34.0 ps (metadata bank 1)
+and +516.5 ps (group store).
 
 ## Building and testing
 
