@@ -205,8 +205,17 @@ run started at 02:17). Results of the sign-off's checks as they were reported:
      - fail: clock slew 171.9 ps against 60 ps at 20 of 19,668 clock pins (``sequence_queue.read_stage_bank``)
    * - antenna
      - N/A, the kit has no antenna rules
-   * - routing, drc, gatesim, rtl, mutants, record
-     - see SIGNOFF_TAIL
+   * - gatesim (the routed netlist)
+     - pass, 22 of 22 items
+   * - routing
+     - fail: 3 of 42 items pass; 38,692 markers from the router's checker run afresh (Metal Spacing 12,047,
+       most of them signal against the grid on M6; end-of-line keep-out on M2 11,595; shorts 7,162)
+   * - drc (76 of the die's 378 windows)
+     - fail: 17 of 20 items; M6.S.1 648, M4.S.2 288, M4.AUX.3 154, M4.S.1 104 markers and more, beside 78,526
+       markers in rules that stock blocks break too
+   * - rtl, mutants, record
+     - not reported: the run was still in the rtl check's proofs when this record was written, 1 h 20 min in,
+       so the run's verdict line and ``runs/signoff.csv`` do not exist yet
 
 The own checks on the same database: the scan shift simulation passed through all eight chains, the
 four-state reset check passed, the SLVT share is 2.64%, the read-path check passed (payload bank 1's input
@@ -219,4 +228,6 @@ Not run or open
 ---------------
 
 - No second routing pass, and no antenna or ECO repair, by the stage settings above.
+- The sign-off run of ``make signoff`` had not ended (rtl, mutants and record unreported), so it has no verdict
+  line, and ``runs/signoff.csv`` was not renewed.
 - T3 is not routed, and its scan shift simulation has not run.
