@@ -58,7 +58,8 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 - The clock latency is about 500 ps, and the 5% derates across branches that share only the root drive the hold
   repair. A shorter tree has not been tried.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
-- CI takes about 35 minutes, against an aim of 20, mostly in routability-driven global placement.
+- CI takes about 36 minutes (a clean clone of commit `d33b98f`), against an aim of 20, mostly in
+  routability-driven global placement.
 
 ## Memory map
 
