@@ -213,9 +213,15 @@ run started at 02:17). Results of the sign-off's checks as they were reported:
    * - drc (76 of the die's 378 windows)
      - fail: 17 of 20 items; M6.S.1 648, M4.S.2 288, M4.AUX.3 154, M4.S.1 104 markers and more, beside 78,526
        markers in rules that stock blocks break too
-   * - rtl, mutants, record
-     - not reported: the run was still in the rtl check's proofs when this record was written, 1 h 20 min in,
-       so the run's verdict line and ``runs/signoff.csv`` do not exist yet
+   * - rtl, mutants, goals
+     - pass (mutants: survivors 3, 11 and 20 as before)
+   * - record
+     - N/A: this run wrote ``runs/signoff.csv`` (``--record``), which the next run is held to
+
+The run took 1 h 25 min and ended ``SIGNOFF FAIL afe (not signed off): 22 passed; failed: routing, drc, lvs,
+slack, clocks, electrical``. The misses were listed in ``signoff/pending`` while it ran, after it had read the
+file, so it reports them as failures; ``make signoff`` ended with "2 failed, 0 open" (the sign-off run and the
+floorplan check, fixed since).
 
 The own checks on the same database: the scan shift simulation passed through all eight chains, the
 four-state reset check passed, the SLVT share is 2.64%, the read-path check passed (payload bank 1's input
@@ -228,6 +234,5 @@ Not run or open
 ---------------
 
 - No second routing pass, and no antenna or ECO repair, by the stage settings above.
-- The sign-off run of ``make signoff`` had not ended (rtl, mutants and record unreported), so it has no verdict
-  line, and ``runs/signoff.csv`` was not renewed.
+- ``make signoff`` has not run again with the pending list and the fixed floorplan check in place.
 - T3 is not routed, and its scan shift simulation has not run.

@@ -1,0 +1,19 @@
+name,figure,value
+afe,bench_cycles,3098
+afe,bench_latency_cycles,9
+afe,bench_req_per_kcycle,1000
+afe,bench_rmw_per_kcycle,1000
+afe,bench_rsp_per_kcycle,1000
+afe,cell_area_um2,15666.8
+afe,core_area_um2,34721.4
+afe,die_area_um2,35869.1
+afe,excepted_endpoints,328
+afe,exceptions,18
+afe,hold_slack_ns,-0.00555
+afe,max_delays_ns,11.25
+afe,period_ns,1.25
+afe,power_mw,73.1415
+afe,setup_slack_ns,-0.020445
+afe,synth_cells,81346
+afe,timed_endpoints,82474
+afe,wire_length_um,775599
