@@ -13,7 +13,8 @@ routed, streamed layout and ran `make signoff` on it. The detailed route stage s
 LVS finds 1,291 shorts, and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold
 by 5.6 ps at FF on the sign-off's extraction. The function, logic, placement, grid, power and parasitic checks
 pass on the routed database, as do the scan shift simulation, the reset check, the SLVT share and the read-path
-check (records R9 and R10; open items below and in `signoff/pending`).
+check. The sign-off run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical failing, each
+listed in `signoff/pending` (records R9 and R10; open items below).
 
 ![routed layout of run R10](runs/r10_route.png)
 
