@@ -25,11 +25,10 @@ set groute_hold_floor_ps -10
 set groute_tns_percent 10
 
 # DETAILED ROUTE
-# Last pass of the detailed router, counted from 0 (-droute_end_iter): with 1, run R9's router went on
-# to a second pass after its first, and on a small probe design 0 stopped after the first. A first pass
-# takes about 2 h 30 min at 8 threads on this design (runs R7 and R9) and the second ran slower, so the
-# stage stops after the first pass, and the later stages list what is left.
-set droute_end_iter 0
+# Last pass of the detailed router, counted from 0 (-droute_end_iter). The first pass takes 1 h 10 min
+# at 12 threads on this design and leaves some 54,000 violations (record R10). The router stops by itself
+# once a pass leaves none, so this bounds only a route that does not converge.
+set droute_end_iter 24
 
 # FILL AND EXTRACTION
 # Filler follows the implant of its neighbours, so every Vt in the design needs its own.

@@ -14,7 +14,8 @@ set_layers
 if {![grt::have_routes]} { error "droute: the database holds no global routes" }
 
 # DETAILED ROUTE
-set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt -verbose 1]
+set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt \
+  -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_options
 
 set violations [drt::detailed_route_num_drvs]
@@ -32,7 +33,7 @@ if {$violations == 0} {
   }
   set violations [drt::detailed_route_num_drvs]
 } else {
-  puts "droute: $violations router violations left after pass $droute_end_iter, so antenna repair waits for a clean route"
+  puts "droute: $violations router violations left, so antenna repair waits for a clean route"
 }
 set antennas [check_antennas -report_file $report_dir/droute_antennas.txt]
 
