@@ -10,11 +10,15 @@ set_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction serves when a sign-off run has left it, else the final stage's.
+# Sign-off's own extraction serves when a sign-off run has left it on this final database, else the
+# final stage's.
 foreach corner $corners {
   set process [dict get $corner_process $corner]
   set found [glob -nocomplain build/signoff/$design/parasitics/*$process*.spef]
-  set spef [expr {[llength $found] == 1 ? [lindex $found 0] : "$build_dir/6_final.spef"}]
+  set spef $build_dir/6_final.spef
+  if {[llength $found] == 1 && [file mtime [lindex $found 0]] > [file mtime $build_dir/6_final.odb]} {
+    set spef [lindex $found 0]
+  }
   if {![file exists $spef]} { error "eco: no parasitics for $corner" }
   puts "eco: $corner corner reads $spef"
   read_spef -corner $corner $spef
@@ -106,10 +110,36 @@ if {![llength $violations] || $router_violations > 0} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
   # DETAILED ROUTE
+  # On a routed database the router can stop with DRT-1231 on pins of nets that were not touched. Those
+  # nets lose their wires too, and the route runs again.
+  proc eco_route {options} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route {*}$options} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} return
+      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+      if {![string match *DRT-1231* $message] || ![llength $pins]} { error "eco: detailed route: $message" }
+      set nets {}
+      foreach {line pin} $pins {
+        set pin [string map {\\ {}} $pin]
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for the pin $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend nets [$net getName]
+      }
+      puts "eco: route attempt $attempt stopped on [llength $nets] pins without access, their nets routed again: [join $nets]"
+    }
+    error "eco: detailed route stopped on pins without access four times"
+  }
+
   set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_options
+  eco_route $route_options
   for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
-    detailed_route {*}$route_options
+    eco_route $route_options
   }
   set router_violations [drt::detailed_route_num_drvs]
   set unrouted [unrouted_nets]
