@@ -140,6 +140,28 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R11
+     - frozen (``f006428``)
+     - detailed route of R10's global route with the router's later passes; in its third pass at 09:35, with no database written
+     - \-
+     - \-
+     - \-
+     - 0
+     - 14,798 after the second pass, 12,744 at 60% of the third (router)
+     - 12,060
+     - 81,358
+
+   * - T4
+     - frozen (``f006428``)
+     - trial: T3's chains, a clock buffer for each SRAM, slew margin; clock tree and global route from R10's placement
+     - -40.8 (global route)
+     - -2.32 (global route)
+     - +4.7 (global route)
+     - 0
+     - \-
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -157,6 +179,8 @@ Records:
   netlist; the first detailed-routing pass of R9, the router's pass limit, and what the next runs have to answer.
 - ``r10_routed.rst``: the first routed database and the full sign-off on it, where the router's violations lie,
   probes of the pass's speed, the delay cells on the scan chains, and trial T3, which stitches the chains by leaf.
+- ``r11_router_passes.rst``: why a route can't be resumed from its first pass, the router's later passes on
+  R10's global route, and trial T4 with the tree changes for the next run.
 
 RTL freeze
 ==========

@@ -8,13 +8,15 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 `doc/interface.rst`.
 
 **Status: not signed off.** The RTL is frozen (commit `f006428`). Run R10 took the design from synthesis to a
-routed, streamed layout and ran `make signoff` on it. The detailed route stage stops after one pass of the router
-(1 h 10 min at 12 threads), which leaves 54,511 router violations, so the layout is not clean: the sign-off's
+routed, streamed layout and ran `make signoff` on it. Its detailed route stage stopped after one pass of the
+router (1 h 10 min at 12 threads), which left 54,511 router violations, so the layout is not clean: the sign-off's
 LVS finds 1,291 shorts, and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold
 by 5.6 ps at FF on the sign-off's extraction. The function, logic, placement, grid, power and parasitic checks
 pass on the routed database, as do the scan shift simulation, the reset check, the SLVT share and the read-path
 check. The sign-off run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical failing, each
-listed in `signoff/pending` (records R9 and R10; open items below).
+listed in `signoff/pending` (records R9 and R10; open items below). Run R11 gave the router its later passes on R10's
+global route: the second pass cut the violations from 54,511 to 14,798 in 1 h 30 min, and the third had 12,744
+left at 60%, so a clean route does not yet fit in one working session (record R11).
 
 ![routed layout of run R10](runs/r10_route.png)
 
@@ -42,15 +44,20 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 ## Open items
 
-- Routing is not clean. The detailed route stage stops after one pass, which took 1 h 10 min at 12 threads and
-  39 GB in R10 and left 54,511 violations; a second pass ran four times slower in R9. Most M6 and a quarter of M3
-  markers are signal wires against the grid's landing pads, and M2's are between signals. Antenna repair
-  (ASAP7 has no antenna rules, and the check finds none) and the ECO stage's timing repair run only on a clean
-  route, so the setup and hold misses stay unrepaired.
+- Routing is not clean. The detailed route stage now runs the router's own schedule (to at most pass 24), but
+  its passes take 1 h 15 min to 1 h 30 min at 12 threads and 40 to 44 GB, and the counts fall slowly (54,511,
+  14,798, 12,744 at 60% of the third pass in R11). A route can't be resumed from a saved pass, since the
+  router does not read its markers back (record R11). Most M6 and a quarter of M3 markers of the first pass are
+  signal wires against the grid's landing pads, and M2's are between signals. Antenna repair (ASAP7 has no
+  antenna rules, and the check finds none) and the ECO stage's timing repair run only on a clean route, so the
+  setup and hold misses stay unrepaired.
+- Trial T4 (not committed) stitches the chains by leaf after the tree, gives each SRAM its own clock buffer, and
+  repairs slews with a 10% margin: 89,552 cells and 62.1% utilization at global route, hold met at both corners,
+  setup -40.8 ps but TNS -2.32 ns, because setup repair swapped seven of the tree's buffers to SLVT and moved
+  the clock gates' clock 35 ps earlier. Keeping the repairs off the tree's cells is not yet measured.
 - The tree and its repairs make the router's pass about three times the work of the placed design's (probes in
   record R10). The tree's hold repair adds 10,053 delay cells, 8,500 of them on scan paths, since the chains
-  are stitched before the tree. Trial T3 stitches them again by leaf after the tree: 7,300 fewer cells and 62.3%
-  utilization at global route, but the global route missed its -50 ps gate by 1 ps, and T3 is not routed.
+  are stitched before the tree. Trials T3 and T4 stitch them again by leaf after the tree (above).
 - The final stage's router checker needs more than the machine's 47 GB on the routed database, so the stage
   takes the router's own count; the sign-off's routing check runs its own.
 - The grid was kept at its stack density because the own estimate on R5's placement read 1.8%. The sign-off's
