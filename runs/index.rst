@@ -142,7 +142,7 @@ the stage did not produce the figure.
 
    * - R11
      - frozen (``f006428``)
-     - detailed route of R10's global route with the router's later passes; in its third pass at 09:35, with no database written
+     - detailed route of R10's global route with the router's later passes; stopped in the third pass, no database
      - \-
      - \-
      - \-
@@ -153,10 +153,11 @@ the stage did not produce the figure.
 
    * - T4
      - frozen (``f006428``)
-     - trial: T3's chains, a clock buffer for each SRAM, slew margin; clock tree and global route from R10's placement
-     - -40.8 (global route)
-     - -2.32 (global route)
-     - +4.7 (global route)
+     - trial: T3's chains, a clock buffer for each SRAM, slew margin; clock tree and global route from R10's placement;
+       global route again with the tree kept from repair
+     - -36.5 (global route)
+     - -0.32 (global route)
+     - +5.0 (global route)
      - 0
      - \-
      - 12,060

@@ -60,7 +60,7 @@ The stock schedule
    * - 2
      - \-
      - 43 min 33 s (13,615)
-     - not reached at 09:35 (60% after 50 min 18 s, 12,744)
+     - not reached: stopped at 09:34, 60% after 50 min 18 s (12,744)
      - \-
 
 The first pass took 4 minutes longer than in R10, with T4 beside it, and peaked at 40.7 GB; the second peaked at
@@ -134,10 +134,12 @@ So the repairs have to leave the tree's cells alone.
 Not run or open
 ---------------
 
-- R11's route did not end inside the session; no final, ECO, GDS or sign-off stage ran on it.
-- The next run's repairs leave the tree's cells alone (``$inst setDoNotTouch`` on every driver of a clock net,
-  3,554 on T4's tree). T4's global route ran again with that change, found the same 261 setup endpoints at its
-  first repair, and was killed by the kernel for memory beside R11's third pass (44 GB), so its effect is not
-  measured.
+- R11 was stopped in its third pass, so it wrote no database; no final, ECO, GDS or sign-off stage ran on it.
+- Keeping the repairs off the tree (``$inst setDoNotTouch`` on every driver of a clock net, 3,554 on T4's tree)
+  was tried in T4's global route. Its first attempt was killed by the kernel for memory beside R11's third pass
+  (44 GB), so R11 was stopped at 09:34 and the stage ran again at 12 threads from T4's tree: setup -36.5 ps at
+  SS (TNS -0.32 ns, worst ``combine.fold_operand[63]``), hold +17.4 ps at SS and +5.0 ps at FF, 89,460 cells,
+  62.1%, no overflow. The clock gates' enables are off the worst list. T4's tree stage itself has not run with
+  the change.
 - T4 is not routed, and its scan shift simulation and the sign-off's clock checks have not run on it. Its patch
   is not committed.

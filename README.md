@@ -54,7 +54,8 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 - Trial T4 (not committed) stitches the chains by leaf after the tree, gives each SRAM its own clock buffer, and
   repairs slews with a 10% margin: 89,552 cells and 62.1% utilization at global route, hold met at both corners,
   setup -40.8 ps but TNS -2.32 ns, because setup repair swapped seven of the tree's buffers to SLVT and moved
-  the clock gates' clock 35 ps earlier. Keeping the repairs off the tree's cells is not yet measured.
+  the clock gates' clock 35 ps earlier. With the repairs kept off the tree's cells, its global route gave
+  -36.5 ps (TNS -0.32 ns), +17.4 / +5.0 ps of hold and 89,460 cells (record R11).
 - The tree and its repairs make the router's pass about three times the work of the placed design's (probes in
   record R10). The tree's hold repair adds 10,053 delay cells, 8,500 of them on scan paths, since the chains
   are stitched before the tree. Trials T3 and T4 stitch them again by leaf after the tree (above).
