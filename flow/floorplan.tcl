@@ -21,9 +21,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area * $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_height / $aspect_ratio}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -46,8 +46,12 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set clock_period_ps 1250
 
 # FLOORPLAN
+# The outline is frozen with the RTL, sized once for the starting utilization of the frozen
+# netlist, so a later synthesis can't move it.
 set core_utilization 0.54
 set aspect_ratio 0.5                   ;# height over width
+set core_rows 488                      ;# 131.76 um, for a 263.52 x 131.76 um core
+set die_area_max 35870                 ;# um2
 set core_margin_y 1.08                 ;# four rows, die to core
 set core_margin_x [expr {2 * $core_margin_y}]
 set site asap7sc7p5t

@@ -45,6 +45,11 @@ foreach {label box} [list die $die core $core] {
     $label [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] $ratio]
 }
 
+set die_um2 [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+check {$die_um2 <= $die_area_max} [format "die area %.1f um2, at most %d" $die_um2 $die_area_max]
+check {[$core dy] == round($core_rows * $row_height * $dbu)} \
+  [format "core height %.2f um, frozen at %d rows" [expr {double([$core dy]) / $dbu}] $core_rows]
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {
