@@ -95,6 +95,23 @@ proc set_layer_adjustments {} {
   }
 }
 
+# Repairs leave the tree's buffers and clock gates as the tree built them. In trial T4, setup repair at
+# global route swapped seven buffers above the clock gates to SLVT, which moved the gates' clock 35 ps
+# earlier and made their enables the worst endpoints.
+proc keep_tree {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "keep_tree: $count clock drivers kept from repair"
+}
+
 proc stage_input {default} {
   if {[info exists ::env(STAGE_INPUT)]} { return $::env(STAGE_INPUT) }
   return $::build_dir/$default

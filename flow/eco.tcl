@@ -5,6 +5,7 @@ load_stage [stage_input 6_final.odb]
 apply_rc
 read_flow_constraints
 restrict_cells
+keep_tree
 set_layers
 
 set block [ord::get_db_block]

@@ -6,6 +6,7 @@ apply_rc
 estimate_parasitics -placement
 read_flow_constraints
 restrict_cells
+keep_tree
 set_layers
 
 # PORT BUFFERS
@@ -27,7 +28,9 @@ estimate_parasitics -global_routing
 stage_report groute_before_repair [list overflow $overflow]
 
 # REPAIR ON GLOBAL ROUTES
-repair_design -verbose
+# Slews are repaired with a margin, since extraction after routing put 25 pins, most of them scan enable
+# pins, up to 7 ps over the 320 ps limit at SS (run R10).
+repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt}]

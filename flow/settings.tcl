@@ -64,7 +64,7 @@ set north_layers {M5 M7}
 set west_layers {M4 M6}
 set min_routing_layer M2
 set max_routing_layer M7
-set clock_routing_layers {M4 M7}
+set clock_routing_layers {M2 M7}
 
 # SCAN
 set scan_chains 8
