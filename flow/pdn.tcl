@@ -14,14 +14,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # CORE GRID
 # Every M2 rail has an M8 strap of its own net on top of it, 0.22 um wide, so M8 covers 80% of
 # the core and carries the current across the block. pdngen builds no stack through a strap of
-# the same net, so the rails reach M8 through narrow M7 straps instead: a one-cut stack at each
-# crossing of a rail and an M7 strap of its net, and a via from each M7 strap to every M8 strap
-# above it. Narrow stacks at 2.7 um keep most of the M3 to M6 tracks free, and the M7 straps
-# take about a sixth of the M7 tracks.
+# the same net, so the rails reach M8 through narrow M7 straps instead: a stack at each crossing
+# of a rail and an M7 strap of its net, and a via from each M7 strap to every M8 strap above it.
+# Each net has an M7 strap every 5.4 um. At 2.7 um (run R10) the 47,265 stacks' landing pads on
+# M3 to M6 caused most of the router's M6 violations, while the drop stayed at 0.9% of the 2%
+# budget. The pitch is derived from that budget in the specification's power grid section.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 1.19 -pitch 2.7 -offset 1.72
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.72
 add_pdn_stripe -grid core -layer M8 -width 0.22 -spacing 0.05 -pitch [expr {2 * $row_height}] \
   -offset [expr {$row_height - 0.11}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
