@@ -72,7 +72,10 @@ set scan_clock_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}}
 
 # PLACEMENT
 set thread_count 8
-set place_density 0.62
+# Cells fill 54% of the area that macros and halos leave free (run R10's placement). At 0.62 the
+# placer packed the north band to the target and left channels empty, and the router's M2
+# violations lie between signals. 0.58 keeps room for the tree and repair buffers (about 8%).
+set place_density 0.58
 set slvt_max_share 0.25
 set setup_margin_ps 0
 set repair_tns_percent 100             ;# every violating endpoint, as in run R4
