@@ -5,8 +5,9 @@ set_clock_uncertainty -setup 40 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk cfg_clk}]
 
 # MODE
-# Chains shift with scan_en high. Capture is timed in the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# Chains shift with scan_en high. scan_en is left free, so its change before and after each capture
+# is timed at the shift clock from the port to every SE pin. The capture paths are timed here too, at
+# 10 ns, and at speed in the functional mode.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -171,3 +171,50 @@ Found by the protocol model
        release.
      - ``+test=reset_clk +seed=6`` (fall in each of the cycles around a freed entry, exactly 8 credits after the
        release), message model variant 2
+
+Review of the landed design
+===========================
+
+The frozen design was read again after its first routed run (R10). These findings change the flow and the
+constraints, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``scan_en`` was timed in no signed-off mode. ``func`` held it at 0, ``shift`` at 1, and the flow had a
+       setup false path on it. At 100 MHz its tree must settle at every SE pin within the shift cycle that follows
+       its 4 ns port budget, and nothing checked it (about 3 ns of tree in R5).
+     - medium
+     - ``shift`` leaves ``scan_en`` free, so its transitions are timed at the shift clock from the port to every
+       SE pin. The flow times it to the same bound (4 ns at the port, 10 ns in all) in place of the false path.
+     - sign-off slack in ``shift``; R10's routed tree reads 4,747 ps of arrival against 10,012 ps in the flow
+       (probe on R10's global route)
+   * - F2
+     - The outline was computed again from each synthesis's cell area, so an RTL change allowed after freeze
+       could move the die.
+     - low
+     - The floorplan takes the frozen outline as fixed numbers (488 rows, a 263.52 x 131.76 um core, a
+       267.84 x 133.92 um die), and the floorplan check holds the die to at most 35,870 um2.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - F3
+     - CI took about 36 minutes against an aim of 20.
+     - low
+     - Open. The function checks already run beside the flow through global placement, so the long pole is the
+       longer of the two, which has not been cut.
+     - \-
+   * - F4
+     - The placed design of R6 looked uniformly packed in the north band, which raised the question whether the
+       placement density target of 0.62 packs the logic tighter than it needs.
+     - low
+     - At placement the cells fill 54% of the area that the macros and their halos leave free (13,826 of
+       25,556 um2 in R10), so the target of 0.62 let the placer pack the north band to 62% and leave the
+       channels beside the south macros nearly empty. The target is now 0.58, which still leaves room for the
+       tree and the repair buffers (about 8% more area).
+     - run R12 (placement density and the router's first pass)

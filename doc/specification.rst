@@ -388,9 +388,13 @@ reset asserts gets no acknowledge, and an access held across the release is serv
 Scan
 ====
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. There are eight
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the
+chains shift. The tester changes ``scan_en`` at most once a shift cycle, 4 ns after the clock at the port, so
+``shift`` leaves it free and times its tree to every SE pin in the rest of that cycle. There are eight
 chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk``
-flops. The chains are stitched by location after placement. The flops inside ``afe_reset_sync`` have an asynchronous
+flops. The chains are stitched by location after global placement, which keeps them short for placement, and again
+after the clock tree, by leaf. Each chain keeps its flops, but they follow each other leaf by leaf, so most links
+join two flops on one leaf net and the shift paths need little hold repair. The flops inside ``afe_reset_sync`` have an asynchronous
 reset, and ASAP7 has no scan flop with one, so they stay off the chains.
 
 The RTL declares the scan ports and ties ``scan_out`` low until insertion. Clock gates are ``ICGx1_ASAP7_75t_R``
@@ -484,8 +488,13 @@ first estimate of cell area is 10,500 um2 with scan flops. The macro area is:
      - 6,704
 
 The core area is (10,500 + 6,704) / 0.54 = 31,859 um2. With a width of twice the height, the height is
-sqrt(31,859 / 2) = 126.2 um, so we take a core of 253 x 126 um (31,878 um2, 54.0%). We redo this from the first
-synthesis count.
+sqrt(31,859 / 2) = 126.2 um, so we take a core of 253 x 126 um (31,878 um2, 54.0%).
+
+The first synthesis gave more cells than this estimate, so the outline was sized again from the frozen netlist and
+frozen with the RTL. Its 12,060 um2 of cells and 6,704 um2 of macros at 54% need 34,748 um2, which is 488 rows
+(131.76 um) by 263.52 um, or 34,721 um2 at 54.0%. The die adds 2.16 um east and west and 1.08 um north and south,
+for 267.84 x 133.92 um (35,869 um2). The floorplan takes these numbers as they are, so a later synthesis cannot
+move the outline.
 
 Pins
 ----
@@ -550,6 +559,16 @@ The ``clk`` tree is built from its pin at mid-height on the west edge. The clock
 the same tree as the registers, balanced with them, so the payload read in cycle 4 starts from a balanced edge. The
 clock gates sit in that tree. The ``cfg_clk`` tree is small and stays in the north-west with the register port.
 
+The tree builder would give the SRAMs a tree of their own, so their clock pins are taken off the clock before it runs.
+Afterwards each SRAM gets a buffer of the leaves' size beside its clock pin, driven from the net above its nearest
+leaf, so it is clocked at the leaves' level. Hung on a leaf directly, the four SRAMs of a payload bank loaded one
+leaf with up to 42 um of wire and 172 ps of slew (run R10).
+
+Timing repair leaves the tree's buffers and clock gates as built. In trial T4, setup repair swapped seven buffers
+above the clock gates to SLVT, which clocked the gates 35 ps early and made their enables the worst endpoints. The
+clock nets may use M2 to M7. Held to M4 and up, every sink's stack down to its pin crowded M2 and M3, and the
+router's first pass ran about 1.6 times slower (record R10).
+
 Power grid
 ==========
 
@@ -561,14 +580,29 @@ narrow:
   south.
 - M8 straps are 0.22 um wide and lie on top of every rail, each on a rail of its own net. M8 runs parallel to the
   rails and covers about 80% of the block, so it carries the current east to west, over the macros too.
-- M7 straps are 0.16 um wide, one of each rail every 2.7 um. Each crossing of a rail and an M7 strap of its net has a
+- M7 straps are 0.16 um wide, one of each rail every 5.4 um. Each crossing of a rail and an M7 strap of its net has a
   stack of one or two cuts, and each M7 strap has a via to every M8 strap of its net above it. A stack cannot pass
   through an M8 strap of its own net, so the M7 straps take the rails up to M8.
 - The macros' M4 supply bars are crossed by M5 straps over each macro (0.12 um, one of each rail every 2.16 um),
   which have a one-row via stack to every M8 strap of their net. Core M7 straps and rail stacks stop at the macro
   halo.
 
-The narrow stacks leave most of the M3 to M6 tracks free, and the M7 straps take about a sixth of the M7 tracks.
+The M7 straps take about a twelfth of the M7 tracks. Each stack leaves a landing pad on M3 to M6, and at one strap
+of each rail every 2.7 um (run R10) the 47,265 stacks caused most of the router's M6 violations and a quarter of
+its M3 violations. The pitch is therefore set by the drop budget, with a margin:
+
+- R10's grid dropped 6.35 mV (0.91%) on VDD and 6.20 mV on VSS in the sign-off's IR check. The worst points lie
+  at the south macros, which are fed by their own M5 straps, and the drop there comes from the M8 and M9 mesh
+  between the bumps.
+- The local part, from a cell up its rail to the nearest stack, is small. Within any 5.4 um square of the core
+  the cells' voltages spread by 0.37 mV at the median and 1.0 mV at the 99th percentile.
+- Doubling the pitch doubles each stack's current and makes each rail segment twice as long, so its drop rises
+  four times. The stacks' vias dominate (about 33 ohm for a two-cut stack from M2 to M7 at the sign-off's via
+  resistances), so the local part rises two to three times, to about 2.5 mV at the 99th percentile.
+- That gives at most about 9 mV (1.3%) against the budget of 14 mV (2% of 0.7 V), a margin of about a third. At
+  10.8 um the local part would rise eight to ten times and leave almost none.
+
+The sign-off's IR check on the routed database confirms the figure.
 
 Static IR drop must be at most 2% on each rail. The analysis counts each macro at its full-activity power:
 
