@@ -8,7 +8,7 @@ KLAYOUT ?= klayout -zz
 STAMPS := $(BUILD_DIR)/stamps
 BACKEND_COMMON := $(SETTINGS) flow/backend.tcl flow/afe_flow.sdc constraints/afe_func.sdc
 VIEWS_SOURCE ?= $(BUILD_DIR)/7_eco.odb
-VIEW_FILES := $(addprefix $(BUILD_DIR)/views/afe,.lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(BUILD_DIR)/views/afe,.lef .v _physical.v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 .PHONY: cts groute droute finish gds eco views backend-inputs
 
@@ -18,7 +18,7 @@ droute: $(BUILD_DIR)/5_3_droute.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/afe.gds
 eco: $(BUILD_DIR)/7_eco.odb
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(BUILD_DIR)/afe.gds
 
 # STAGE STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes, so a
@@ -70,7 +70,8 @@ $(BUILD_DIR)/afe.gds: $(STAMPS)/gds.sha
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/7_eco.log flow/eco.tcl
 
-# Each view is written in a session of its own, the SDCs after the slow corner's SPEF.
+# Each view is written in a session of its own, the SDCs after both corners' SPEF. The hand-off set is
+# these views and the GDS, which is streamed from the build's ECO database whatever VIEWS_SOURCE names.
 $(VIEW_FILES) &: $(STAMPS)/views.sha
 	for view in slow fast func shift; do \
 	  VIEW=$$view STAGE_INPUT=$(VIEWS_SOURCE) $(OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl || exit 1; \
