@@ -602,7 +602,27 @@ its M3 violations. The pitch is therefore set by the drop budget, with a margin:
 - That gives at most about 9 mV (1.3%) against the budget of 14 mV (2% of 0.7 V), a margin of about a third. At
   10.8 um the local part would rise eight to ten times and leave almost none.
 
-The sign-off's IR check on the routed database confirms the figure.
+The sign-off's IR check confirmed it before routing. Run on R10's routed database with R10's grid replaced by this
+one (same cells, wires and workload power, 73.1 mW at TT), it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop VDD / VSS
+     - worst standard cell VDD / VSS
+     - mean VDD / VSS
+   * - M7 straps every 2.7 um (R10)
+     - 6.35 / 6.20 mV (0.91% / 0.89%)
+     - 4.35 / 3.80 mV
+     - 0.89 / 0.97 mV
+   * - M7 straps every 5.4 um
+     - 6.36 / 6.23 mV (0.91% / 0.89%)
+     - 4.60 / 4.45 mV
+     - 1.04 / 1.13 mV
+
+The worst points stay at the payload macros, so the stacks' share is smaller than the estimate above, and the grid
+keeps more than half of the budget.
 
 Static IR drop must be at most 2% on each rail. The analysis counts each macro at its full-activity power:
 
