@@ -206,8 +206,9 @@ constraints, not the RTL.
    * - F3
      - CI took about 36 minutes against an aim of 20.
      - low
-     - Open. The function checks already run beside the flow through global placement, so the long pole is the
-       longer of the two, which has not been cut.
+     - Open. The function checks already run beside the flow and take about 9 minutes. The long pole is the flow:
+       synthesis about 6 minutes and the timing- and routability-driven global placement 24 to 30 minutes (a clean
+       clone of ``830bfbd`` took 47 minutes in all, beside a full flow run on the same machine).
      - \-
    * - F4
      - The placed design of R6 looked uniformly packed in the north band, which raised the question whether the
