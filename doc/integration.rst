@@ -434,10 +434,10 @@ gives:
      - 44%
      - payload bank 0, ``upper_high`` (85.49, 11.52) um
 
-These figures are for R10's grid, whose core M7 straps are one of each rail every 2.7 um. The next run doubles
-that pitch to 5.4 um to free routing tracks, and its drop has not been measured yet. The specification estimates
-up to about 1.3% for it (*Babusar-AFE specification*, section Power grid). The macros are counted at estimated
-powers, so the drop is an estimate as well.
+These figures are for R10's grid, whose core M7 straps are one of each rail every 2.7 um. From run R12 on the
+pitch is 5.4 um, which frees routing tracks. The sign-off IR check on R10's routed database with the 5.4 um grid in
+place of its own read 6.36 mV (0.91%) on VDD and 6.23 mV (0.89%) on VSS, at the same worst points, so the share
+of the budget is unchanged. The macros are counted at estimated powers, so the drop is an estimate as well.
 
 Power
 =====
