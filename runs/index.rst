@@ -163,6 +163,18 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R12
+     - frozen (``f006428``)
+     - from the floorplan: half the rail stacks, density 0.58, T4's tree with the tree kept; global route, and the
+       detailed route stopped in its second pass, no database
+     - -36.8 (global route)
+     - -0.29 (global route)
+     - +4.0 (global route)
+     - 0
+     - 46,333 after the first pass (router)
+     - 12,060
+     - 81,358
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -182,6 +194,8 @@ Records:
   probes of the pass's speed, the delay cells on the scan chains, and trial T3, which stitches the chains by leaf.
 - ``r11_router_passes.rst``: why a route can't be resumed from its first pass, the router's later passes on
   R10's global route, and trial T4 with the tree changes for the next run.
+- ``r12_sparse_grid.rst``: the grid with half the stacks, judged by the sign-off's IR check before routing, the
+  lower placement density and T4's tree through global route, and the router's first pass on them.
 
 RTL freeze
 ==========

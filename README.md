@@ -9,14 +9,18 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 
 **Status: not signed off.** The RTL is frozen (commit `f006428`). Run R10 took the design from synthesis to a
 routed, streamed layout and ran `make signoff` on it. Its detailed route stage stopped after one pass of the
-router (1 h 10 min at 12 threads), which left 54,511 router violations, so the layout is not clean: the sign-off's
-LVS finds 1,291 shorts, and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold
-by 5.6 ps at FF on the sign-off's extraction. The function, logic, placement, grid, power and parasitic checks
-pass on the routed database, as do the scan shift simulation, the reset check, the SLVT share and the read-path
-check. The sign-off run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical failing, each
-listed in `signoff/pending` (records R9 and R10; open items below). Run R11 gave the router its later passes on R10's
-global route: the second pass cut the violations from 54,511 to 14,798 in 1 h 30 min, and the third had 12,744
-left at 60%, so a clean route does not yet fit in one working session (record R11).
+router, which left 54,511 router violations, so the layout is not clean: the sign-off's LVS finds 1,291 shorts,
+and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold by 5.6 ps at FF on the
+sign-off's extraction. The function, logic, placement, grid, power and parasitic checks pass on the routed
+database, as do the scan shift simulation, the reset check, the SLVT share and the read-path check. The sign-off
+run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical failing, each listed in
+`signoff/pending` (records R9 and R10; open items below).
+
+Run R12 rebuilt the layout from the floorplan with half the grid's rail stacks, a placement density of 0.58 and
+a new clock tree stage (a buffer for each SRAM, chains restitched by leaf, repairs kept off the tree). It reached
+global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow, and the
+sign-off's IR check put the new grid at 0.91% and 0.89%. The router's first pass left 46,333 violations in
+1 h 12 min (R10: 54,511 in 1 h 14 min), so a clean route still does not fit in one working session (record R12).
 
 ![routed layout of run R10](runs/r10_route.png)
 
@@ -24,18 +28,18 @@ left at 60%, so a clean route does not yet fit in one working session (record R1
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | placement +1.2 ps (ideal clocks); global route -42.9 ps; routed, sign-off extraction -20.4 ps (8 endpoints, TNS -0.05 ns) | R10 |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | routed, sign-off extraction -20.4 ps (8 endpoints, TNS -0.05 ns); global route -36.8 ps (TNS -0.29 ns) in R12 | R10, R12 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
-| outline | 2:1, long side north | 263.5 x 131.8 um core, 267.84 x 133.92 um die | R6 |
-| starting utilization | 54% | 54.0% (59.1% placed, 64.4% after global route) | R6 |
-| hold at FF | WNS >= 0 | -5.6 ps, 27 endpoints (sign-off, routed) | R10 |
+| outline | 2:1, long side north | 263.52 x 131.76 um core, 267.84 x 133.92 um die (35,869 um2, limit 35,870), frozen | R12 |
+| starting utilization | 54% | 54.0% (60.1% placed, 63.1% after global route) | R12 |
+| hold at FF | WNS >= 0 | -5.6 ps, 27 endpoints (sign-off, routed); +4.0 ps at global route in R12 | R10, R12 |
 | SLVT share | at most 25% of cells | 2.64% on the routed database | R10 |
-| size | about 50,000 instances | 81,358 cells at synthesis (86,173 instances placed), WINDOW_ENTRIES = 24 | R6 |
+| size | about 50,000 instances | 81,358 cells at synthesis (83,411 placed, 90,926 at global route), WINDOW_ENTRIES = 24 | R12 |
 | macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations (M2 23,615, M3 12,594, M6 spacing to the grid 8,911); LVS 1,291 shorts | R10 |
-| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89% | R10 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations, LVS 1,291 shorts (R10); R12's first pass left 46,333 (M2 end-of-line keep-out 13,197, M6 spacing 4,743) | R10, R12 |
+| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89%; the same with R12's grid on R10's routing | R10, R12 |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
 
@@ -44,31 +48,24 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 ## Open items
 
-- Routing is not clean. The detailed route stage now runs the router's own schedule (to at most pass 24), but
-  its passes take 1 h 15 min to 1 h 30 min at 12 threads and 40 to 44 GB, and the counts fall slowly (54,511,
-  14,798, 12,744 at 60% of the third pass in R11). A route can't be resumed from a saved pass, since the
-  router does not read its markers back (record R11). Most M6 and a quarter of M3 markers of the first pass are
-  signal wires against the grid's landing pads, and M2's are between signals. Antenna repair (ASAP7 has no
-  antenna rules, and the check finds none) and the ECO stage's timing repair run only on a clean route, so the
-  setup and hold misses stay unrepaired.
-- Trial T4 (not committed) stitches the chains by leaf after the tree, gives each SRAM its own clock buffer, and
-  repairs slews with a 10% margin: 89,552 cells and 62.1% utilization at global route, hold met at both corners,
-  setup -40.8 ps but TNS -2.32 ns, because setup repair swapped seven of the tree's buffers to SLVT and moved
-  the clock gates' clock 35 ps earlier. With the repairs kept off the tree's cells, its global route gave
-  -36.5 ps (TNS -0.32 ns), +17.4 / +5.0 ps of hold and 89,460 cells (record R11).
-- The tree and its repairs make the router's pass about three times the work of the placed design's (probes in
-  record R10). The tree's hold repair adds 10,053 delay cells, 8,500 of them on scan paths, since the chains
-  are stitched before the tree. Trials T3 and T4 stitch them again by leaf after the tree (above).
-- The final stage's router checker needs more than the machine's 47 GB on the routed database, so the stage
-  takes the router's own count; the sign-off's routing check runs its own.
-- The grid was kept at its stack density because the own estimate on R5's placement read 1.8%. The sign-off's
-  ir check reads 0.9% on both rails on the routed database at its workload, so a grid with fewer stacks, which
-  the router's violations call for, can now be judged by that check.
+- Routing is not clean. The detailed route stage runs the router's own schedule (to at most pass 24). In R12 the
+  first pass left 46,333 violations after 1 h 12 min at 12 threads (peak 38.9 GB): M2 end-of-line keep-out
+  13,197, M6 spacing 4,743, M3 spacing 2,809 and M2 shorts 2,768. Every net's pin access goes M1 to M2 to M3
+  (1,220,249 vias, 647,833 of them from M2 to M3), while the global route leaves M5 to M7 at 23%, 15% and 3% of
+  their capacity. A route can't be resumed from a saved pass, since the router does not read its markers back
+  (record R11). Antenna repair (ASAP7 has no antenna rules, and the check finds none) and the ECO stage's timing
+  repair run only on a clean route, so the setup and hold misses stay unrepaired.
+- Setup at global route is -36.8 ps in R12, worst at the four-way fold adder (`combine.fold_operand`). Its path
+  has not yet been read for an RTL change.
 - The clock latency is about 500 ps, and the 5% derates across branches that share only the root drive the hold
-  repair. A shorter tree has not been tried.
+  repair. A shorter tree has not been tried. R12's tree needed 2,400 delay cells (R10: 10,053).
+- The sign-off has not run on R12, so its clock slew (R10: 171.9 ps on payload bank 1's leaf, which R12's SRAM
+  buffers are meant to remove), SE slews and the shift mode's new `scan_en` timing are measured only by the flow.
+- The final stage's router checker needs more than the machine's 47 GB on a routed database, so the stage takes
+  the router's own count; the sign-off's routing check runs its own.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
-- CI takes about 36 minutes (a clean clone of commit `d33b98f`), against an aim of 20, mostly in
-  routability-driven global placement.
+- CI takes 36 to 47 minutes against an aim of 20. The function checks already run beside the flow and take about
+  9 minutes; synthesis and the timing- and routability-driven global placement are the long pole.
 
 ## Memory map
 
@@ -97,6 +94,8 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 |---|---|
 | `make ci` | the test command that CI runs: sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
 | `make synth floorplan pdn place` | the flow stages, one Tcl script each in `flow/`, databases in `build/afe/` |
+| `make cts groute droute finish eco gds` | the back-end stages; each runs again when the content of its script, settings or input database changes |
+| `make views` | the hand-off views in `build/afe/views/`: LEF abstract, netlists with and without physical cells, Liberty and SPEF for SS and FF, SDC for `func` and `shift`, and the GDS (see `doc/integration.rst`) |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make signoff-function` | the bench, coverage and mutants through `signoff` |
 | `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` beside the own checks on the final database; a miss passes only where `signoff/pending` lists it; `RECORD=1` renews `runs/signoff.csv` (generated by the sign-off run, last by R10) |
@@ -116,6 +115,6 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `scripts/` | the project's own checks and the CI sequence |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
