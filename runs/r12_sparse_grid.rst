@@ -209,3 +209,21 @@ The pass is about an eighth shorter and leaves a sixth fewer violations, which i
 in one session. The next changes follow from these counts: M2 pin access (the stubs' spacing, and the cells' pin
 density under M2), fewer pads on M6 (the grid has room, since the 5.4 um pitch moved the drop by only 0.5 mV at the
 cells), and a global route that moves demand off M2 and M3.
+
+The worst setup path at global route
+------------------------------------
+
+R12's worst path after global-route repair runs from ``combine.lane_key[193]`` to ``combine.fold_operand[61]``
+(-36.8 ps). Of its 1,204 ps from clock pin to D, 785 ps are a chain of 25 carry cells in series (``AO221``,
+``AO21``, ``OA211``, ``OA222`` and ``OA21``, 26 to 41 ps each, from ``_079364_`` at 769.6 ps to ``_080448_`` at
+1,554.7 ps), already mapped to SLVT::
+
+    2    1.8   23.2   33.9  769.6 v _079364_/Y (AO221x1_ASAP7_75t_SL)
+    ...
+    2    2.5   24.1   36.1 1554.7 v _080448_/Y (OA211x2_ASAP7_75t_SL)
+
+So the fold adder is built as a ripple carry, and its structure, not the placement, sets the path. The launch
+clock also arrives 45.5 ps after the capture clock (493.8 against 448.3 ps, 33.7 ps of it given back as
+reconvergence pessimism). A parallel-prefix carry in the RTL would remove most of the chain. That is an RTL change
+after freeze, with its reason from this report, and needs the bench, coverage, mutants and equivalence again; it
+has not been made.

@@ -56,7 +56,8 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
   (record R11). Antenna repair (ASAP7 has no antenna rules, and the check finds none) and the ECO stage's timing
   repair run only on a clean route, so the setup and hold misses stay unrepaired.
 - Setup at global route is -36.8 ps in R12, worst at the four-way fold adder (`combine.fold_operand`). Its path
-  has not yet been read for an RTL change.
+  holds 25 carry cells in series (785 ps of 1,204 ps), so the adder is a ripple carry and a parallel-prefix carry
+  in the RTL is the fix (record R12). That RTL change has not been made.
 - The clock latency is about 500 ps, and the 5% derates across branches that share only the root drive the hold
   repair. A shorter tree has not been tried. R12's tree needed 2,400 delay cells (R10: 10,053).
 - The sign-off has not run on R12, so its clock slew (R10: 171.9 ps on payload bank 1's leaf, which R12's SRAM
