@@ -171,7 +171,7 @@ the stage did not produce the figure.
      - -0.29 (global route)
      - +4.0 (global route)
      - 0
-     - 46,333 after the first pass (router)
+     - 46,333 after the first pass, 18,022 at 90% of the second (router)
      - 12,060
      - 81,358
 

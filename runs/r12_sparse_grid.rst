@@ -205,8 +205,10 @@ M2's end-of-line keep-out rose from 11,595 to 13,197 and is now the largest clas
 reached by a short M2 stub and a via to M3, and the keep-outs lie between those stubs. The global route, which
 left M5 to M7 at 23%, 15% and 3% of their capacity, does not see this.
 
-The pass is about an eighth shorter and leaves a sixth fewer violations, which is not enough for a route that ends
-in one session. The next changes follow from these counts: M2 pin access (the stubs' spacing, and the cells' pin
+The second pass reached 30% after 25 min 56 s (35,883), 60% after 59 min 30 s (27,532), 80% after 1 h 20 min
+42 s (18,022) and 90% after 1 h 28 min 55 s (18,022). The route was stopped there at 20:10 so that the session's
+work could land, and it left no database. The pass is about an eighth shorter and leaves a sixth fewer
+violations, which is not enough for a route that ends in one session. The next changes follow from these counts: M2 pin access (the stubs' spacing, and the cells' pin
 density under M2), fewer pads on M6 (the grid has room, since the 5.4 um pitch moved the drop by only 0.5 mV at the
 cells), and a global route that moves demand off M2 and M3.
 

@@ -20,7 +20,8 @@ Run R12 rebuilt the layout from the floorplan with half the grid's rail stacks, 
 a new clock tree stage (a buffer for each SRAM, chains restitched by leaf, repairs kept off the tree). It reached
 global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow, and the
 sign-off's IR check put the new grid at 0.91% and 0.89%. The router's first pass left 46,333 violations in
-1 h 12 min (R10: 54,511 in 1 h 14 min), so a clean route still does not fit in one working session (record R12).
+1 h 12 min (R10: 54,511 in 1 h 14 min), and the second had 18,022 left at 90% after another 1 h 29 min, when it was
+stopped. A clean route still does not fit in one working session (record R12).
 
 ![routed layout of run R10](runs/r10_route.png)
 
