@@ -580,30 +580,29 @@ narrow:
   south.
 - M8 straps are 0.22 um wide and lie on top of every rail, each on a rail of its own net. M8 runs parallel to the
   rails and covers about 80% of the block, so it carries the current east to west, over the macros too.
-- M7 straps are 0.16 um wide, one of each rail every 5.4 um. Each crossing of a rail and an M7 strap of its net has a
-  stack of one or two cuts, and each M7 strap has a via to every M8 strap of its net above it. A stack cannot pass
+- M7 straps are 0.16 um wide, one of each rail every 10.8 um. Each crossing of a rail and an M7 strap of its net has
+  a stack of one cut a layer, and each M7 strap has a via to every M8 strap of its net above it. A stack cannot pass
   through an M8 strap of its own net, so the M7 straps take the rails up to M8.
 - The macros' M4 supply bars are crossed by M5 straps over each macro (0.12 um, one of each rail every 2.16 um),
   which have a one-row via stack to every M8 strap of their net. Core M7 straps and rail stacks stop at the macro
   halo.
 
-The M7 straps take about a twelfth of the M7 tracks. Each stack leaves a landing pad on M3 to M6, and at one strap
-of each rail every 2.7 um (run R10) the 47,265 stacks caused most of the router's M6 violations and a quarter of
-its M3 violations. The pitch is therefore set by the drop budget, with a margin:
+The M7 straps take about one M7 track in twenty. Each stack leaves a landing pad on M3 to M6, and the pads are
+what the grid costs the router:
 
-- R10's grid dropped 6.35 mV (0.91%) on VDD and 6.20 mV on VSS in the sign-off's IR check. The worst points lie
-  at the south macros, which are fed by their own M5 straps, and the drop there comes from the M8 and M9 mesh
-  between the bumps.
-- The local part, from a cell up its rail to the nearest stack, is small. Within any 5.4 um square of the core
-  the cells' voltages spread by 0.37 mV at the median and 1.0 mV at the 99th percentile.
-- Doubling the pitch doubles each stack's current and makes each rail segment twice as long, so its drop rises
-  four times. The stacks' vias dominate (about 33 ohm for a two-cut stack from M2 to M7 at the sign-off's via
-  resistances), so the local part rises two to three times, to about 2.5 mV at the 99th percentile.
-- That gives at most about 9 mV (1.3%) against the budget of 14 mV (2% of 0.7 V), a margin of about a third. At
-  10.8 um the local part would rise eight to ten times and leave almost none.
+- At one strap of each rail every 2.7 um (run R10), the 47,265 stacks caused most of the router's M6 violations and
+  a quarter of its M3 violations.
+- A stack's M6 pad is 0.054 um square. M6's wide-metal rule keeps it 0.072 um from any wire, so it closes three M6
+  tracks wherever it lies, on a track or between two. In R10's first pass the rails that lay on an M6 track had as
+  many M6 markers as the others, so only fewer stacks help there.
+- With two cuts a layer, V2 to V4 put the cuts along the rail and each M3 pad was 0.142 um wide. The pads down every
+  strap then closed five M3 tracks from the south of the core to the north. With one cut, the pad is 0.04 um wide and
+  closes three, and the straps' offset centres every stack on an M3 track.
 
-The sign-off's IR check confirmed it before routing. Run on R10's routed database with R10's grid replaced by this
-one (same cells, wires and workload power, 73.1 mW at TT), it read:
+The pitch and the cut count are therefore set by the drop budget, with a margin, and were measured rather than
+estimated. Each grid below was put in place of R10's on R10's routed database: a scratch script removed R10's grid
+(``pdngen -ripup``), built the grid definitions again and wrote the result, and the sign-off's IR check (``--only
+ir``, with its own output folder) read it with the same cells, wires and workload power (73.1 mW at TT):
 
 .. list-table::
    :header-rows: 1
@@ -612,17 +611,30 @@ one (same cells, wires and workload power, 73.1 mW at TT), it read:
      - worst drop VDD / VSS
      - worst standard cell VDD / VSS
      - mean VDD / VSS
-   * - M7 straps every 2.7 um (R10)
+   * - M7 straps every 2.7 um, two cuts (R10)
      - 6.35 / 6.20 mV (0.91% / 0.89%)
      - 4.35 / 3.80 mV
      - 0.89 / 0.97 mV
-   * - M7 straps every 5.4 um
+   * - every 5.4 um, two cuts (R12)
      - 6.36 / 6.23 mV (0.91% / 0.89%)
      - 4.60 / 4.45 mV
      - 1.04 / 1.13 mV
+   * - every 10.8 um, two cuts
+     - 6.41 / 7.67 mV (0.92% / 1.10%)
+     - 5.51 / 7.67 mV
+     - 1.43 / 1.51 mV
+   * - every 10.8 um, one cut (this grid)
+     - 6.41 / 8.43 mV (0.92% / 1.20%)
+     - 6.15 / 8.43 mV
+     - 1.65 / 1.73 mV
 
-The worst points stay at the payload macros, so the stacks' share is smaller than the estimate above, and the grid
-keeps more than half of the budget.
+The worst points of the denser grids lie at the payload macros, which are fed by their own M5 straps, so there the
+drop comes from the M8 and M9 mesh between the bumps. At 10.8 um the worst point moves to the cells on VSS (a clock
+leaf buffer of R10 at 149.4, 55.1 um). Doubling the pitch from 5.4 to 10.8 um added 3.2 mV to the worst cell on VSS, and the
+local part grows faster than the pitch, since each stack carries twice the current along a rail twice as long. A
+further doubling would therefore add at least another 6 mV and leave no margin. At 10.8 um with one cut the grid
+keeps 5.6 mV, 40% of the budget of 14 mV (2% of 0.7 V), for the difference between R10's cells and the final ones.
+The stacks' offset in the measured grid was 1.729 um; the flow's 1.737 um moves them by 8 nm onto the M3 tracks.
 
 Static IR drop must be at most 2% on each rail. The analysis counts each macro at its full-activity power:
 

@@ -17,7 +17,9 @@ set hold_margin_ps 5                   ;# the ECO stage repairs hold again on ex
 # that global routing moves wires up to M4 to M7: on R6's clock-tree database the global demand on
 # M2 fell from 340,820 to 256,255 and on M3 from 459,515 to 394,513, with no overflow, and the
 # first pass reached 30% after 12 min 10 s with 12,564 violations (R6: 15 min 20 s, 14,057).
-set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Run R12 still had M2 and M3 at 60% of what these leave and M5 to M7 at 24%, 15% and 3%, and
+# M2 and M3 still held most of the first pass's markers, so M2 and M3 give up another tenth.
+set layer_adjustments {M2 0.6 M3 0.5 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set groute_wns_floor_ps -50
 set groute_hold_floor_ps -10
 # Setup repair on global-route parasitics managed about seven moves a minute at 53,000 cells, so it

@@ -16,18 +16,28 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # the core and carries the current across the block. pdngen builds no stack through a strap of
 # the same net, so the rails reach M8 through narrow M7 straps instead: a stack at each crossing
 # of a rail and an M7 strap of its net, and a via from each M7 strap to every M8 strap above it.
-# Each net has an M7 strap every 5.4 um. At 2.7 um (run R10) the 47,265 stacks' landing pads on
-# M3 to M6 caused most of the router's M6 violations, while the drop stayed at 0.9% of the 2%
-# budget. The pitch is derived from that budget in the specification's power grid section.
+# Each net has an M7 strap every 10.8 um, close to the platform's own 11.88 um strap pitch. At
+# 2.7 um (run R10) the stacks' landing pads on M3 to M6 caused most of the router's M6 violations
+# and a quarter of its M3 markers; at 5.4 um (run R12) the M6 markers were still the second class
+# of the first pass, while the drop stayed at 0.9% of the 2% budget and the cells' own drop moved
+# by 0.25 mV. The pitch is derived from that budget in the specification's power grid section.
+# The stacks have one cut a layer. With two (run R12), V2 to V4 put two cuts along the rail, each
+# M3 pad was 0.142 um wide, and the column of pads down every strap closed five M3 tracks across
+# the core, where the router shorted and crowded signals against them (run R10: 3,212 M3 shorts
+# and 1,128 M3 spacing markers against VDD and VSS). The offset centres each stack on an M3 track
+# (tracks at 0.009 + 0.036 k um from the die's edge; 5.4 and 10.8 are multiples of 0.036), so its
+# one-cut M3 pad, 0.04 um wide, closes three tracks. A stack's M6 pad is 0.054 um square, which the M6 wide-metal rule
+# keeps 0.072 um from any wire, so it takes three M6 tracks wherever it lies; in run R10 the rails
+# that lay on an M6 track had as many M6 markers as the others, so only fewer stacks help on M6.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.72
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 5.24 -pitch 10.8 -offset 1.737
 add_pdn_stripe -grid core -layer M8 -width 0.22 -spacing 0.05 -pitch [expr {2 * $row_height}] \
   -offset [expr {$row_height - 0.11}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.114 0.114} -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
