@@ -377,7 +377,7 @@ must be generated from the final netlist. R10's scan shift simulation passed thr
 The tester may change ``scan_en`` at most once per shift cycle, within the 4,000 ps budget after the clock edge.
 The current ``shift`` constraints leave ``scan_en`` free and time its tree to every SE pin within the rest of that
 10 ns cycle. R10 was signed off with ``scan_en`` held high in ``shift``, so its own paths are not covered by R10's
-sign-off, and R10's slew misses on 23 SE pins remain. We timed the ``shift`` SDC view on R10's database at SS
+sign-off, and R10's slew misses on 23 SE pins remain. The ``shift`` SDC view was timed on R10's database at SS
 (not a sign-off run): ``scan_en`` reaches its last SE pin (in ``sequence_queue.free_bits[1]``) at 8,277 ps, with
 2,040 ps of slack, and hold holds with 7.2 ps.
 
@@ -563,7 +563,7 @@ In the SDC views of R10 the reference registers are ``return_path.group_entry[36
 timed with the views can differ slightly from the sign-off's figure. The macro derates
 appear twice in the SDC views, once for each corner's copy of the macro libraries.
 
-We rebuilt every view from R10's database, in a separate build folder, with OpenROAD at 2 threads:
+Every view was rebuilt from R10's database, in a separate build folder, with OpenROAD at 2 threads:
 
 .. list-table::
    :header-rows: 1

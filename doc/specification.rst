@@ -63,7 +63,7 @@ edge at which ``rmw_valid`` of its RMW is high. A request is uncontended when it
 edge that accepted it and no credit or ready was withheld during its flight. The uncontended latency is 9 and must
 not grow.
 
-We number the edges from the accepting edge E0. The work in the cycle that ends at each edge is:
+The edges are numbered from the accepting edge E0. The work in the cycle that ends at each edge is:
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +452,7 @@ slot bit 6 selects the macro, and a write and a read in one cycle always use dif
 The metadata word holds opcode (6 bits: operation 4, size 1, ordered 1), address bit 2 (1), tag (16) and link (9),
 32 bits in all.
 
-The platform's models of these macros are stubs, so we write our own behavioural models. The platform has a typical
+The platform's models of these macros are stubs, so the project has its own behavioural models. The platform has a typical
 view of each macro only, so sign-off derates the macros by 10%. Slack figures on these paths are estimates for that
 reason.
 
@@ -488,7 +488,7 @@ first estimate of cell area is 10,500 um2 with scan flops. The macro area is:
      - 6,704
 
 The core area is (10,500 + 6,704) / 0.54 = 31,859 um2. With a width of twice the height, the height is
-sqrt(31,859 / 2) = 126.2 um, so we take a core of 253 x 126 um (31,878 um2, 54.0%).
+sqrt(31,859 / 2) = 126.2 um, so the core is taken as 253 x 126 um (31,878 um2, 54.0%).
 
 The first synthesis gave more cells than this estimate, so the outline was sized again from the frozen netlist and
 frozen with the RTL. Its 12,060 um2 of cells and 6,704 um2 of macros at 54% need 34,748 um2, which is 488 rows
@@ -668,7 +668,7 @@ These macro powers are estimates. The cell power comes from the activity of the 
 Feed points
 -----------
 
-The chip feeds the block through micro-bumps that land on its M9 straps. We take a bump pitch of 40 um in both
+The chip feeds the block through micro-bumps that land on its M9 straps. The bump pitch is taken as 40 um in both
 directions, VDD and VSS bumps in a checkerboard and a 16 um pad, with the array centred on the die. The pitch, the
 pad and the alignment are integration requirements. The drop from the package to the bumps belongs to the chip's
 share of the budget, so the block's 2% is counted from these points down to the cells.

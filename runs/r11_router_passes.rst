@@ -10,7 +10,7 @@ follow.
 Continuing from R10's first pass
 --------------------------------
 
-The first pass takes over an hour, so we first tried to go on from R10's saved pass (``5_3_droute_pass.odb``)
+The first pass takes over an hour, so the first trial went on from R10's saved pass (``5_3_droute_pass.odb``)
 instead of repeating it. ``detailed_route -single_step_dr`` followed by ``drt::detailed_route_step_drt`` runs the
 router one pass at a time on a database. Scratch scripts, 12 threads, each stopped once its answer was clear:
 

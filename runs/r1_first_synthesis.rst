@@ -2,7 +2,7 @@
 R1: first synthesis at full size
 ================================
 
-We synthesised the whole RTL with Yosys at SS, LVT as the base Vt, with the hierarchy kept for counting
+The whole RTL was synthesised with Yosys at SS, LVT as the base Vt, with the hierarchy kept for counting
 (``flow/synth_units.tcl``). At the plan's 32 window entries the block mapped to 89,170 cells, of which 21,300 are
 flops and 7,902 are buffers, against the plan's estimate of 51,500.
 
@@ -42,8 +42,8 @@ flops and 7,902 are buffers, against the plan's estimate of 51,500.
      - 1,163
      - 1,166
 
-The window moves about 630 cells an entry, so no legal value (24 to 48) comes near 50,000 instances. We took the
-nearest, 24. The excess sits in held state: ASAP7 has no flop with an enable, so each held bit costs a select cell as
+The window moves about 630 cells an entry, so no legal value (24 to 48) comes near 50,000 instances. The window takes
+the nearest, 24. The excess sits in held state: ASAP7 has no flop with an enable, so each held bit costs a select cell as
 well, and the address table keeps about 70 bits an entry. The RTL at 24 entries still passes every bench run,
 including the sustained run at 1000 transfers per 1,000 cycles and a latency of 9.
 
