@@ -31,6 +31,8 @@ foreach corner $corners {
   if {[sta::worst_slack -scene $corner -max] < 0} { lappend violations "setup at $corner" }
   if {[sta::worst_slack -scene $corner -min] < 0} { lappend violations "hold at $corner" }
 }
+# Slews over the Liberty limit at either corner, on the same parasitics.
+if {[sta::max_slew_check_slack] < 0} { lappend violations "slew" }
 
 proc write_outputs {} {
   global build_dir
@@ -73,6 +75,9 @@ if {![llength $violations] || $router_violations > 0} {
   remove_fillers
   set_layer_adjustments
   global_route -start_incremental
+  # Slews first, with the margin of the global-route stage: run R10's extracted route had 25 pins
+  # up to 7 ps over the limit, 23 of them scan enable pins.
+  repair_design -slew_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin_ps -verbose
   repair_hold 5
 
