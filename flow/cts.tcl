@@ -23,9 +23,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
 
 # CLOCK TREE
+# Without dummy loads: in R12 the tree builder added 1,513 of them (311 BUFx8 and 1,202 inverters)
+# to even out the leaves' load. Trial T5 (record R13) left them out on R13's placement: skew and
+# latency stayed within 4 ps, setup -14.9 ps against -12.0 ps and hold +10.1 / +2.3 ps against
+# +11.0 / +2.6 ps after repair, with 1,444 fewer cells and 123 fewer hold buffers.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # MACROS ONTO THE LEAVES
 proc is_register_clock {iterm} {
