@@ -43,7 +43,8 @@ proc read_constraints {sdc} {
 # RVT cells come in only as the RTL's clock gate and the SDC's port driver, never from repair.
 proc restrict_cells {} {
   set_dont_use [get_lib_cells */*_ASAP7_75t_R]
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN* DFFL* DHL* DLL*} {
+  foreach pattern [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN* DFFL* DHL* DLL*} \
+      $::pin_access_dont_use] {
     set_dont_use [get_lib_cells */$pattern]
   }
 }

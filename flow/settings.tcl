@@ -40,7 +40,12 @@ set design_macros {fakeram7_128x64 fakeram7_256x32 fakeram7_64x256}
 set macro_counts {fakeram7_128x64 8 fakeram7_256x32 2 fakeram7_64x256 2}
 
 # SYNTHESIS
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Masters whose pins the router reaches only with M2 stubs that break the end-of-line rules: in R10's
+# first pass they carried 300 to 800 M2 markers for every 1,000 cells (NAND2x1 29), and these five
+# held 25% of the M2 markers in 6% of the cells (record R13). Neither synthesis nor repair uses them;
+# without them synthesis gives 84,420 cells instead of 81,358 and 1.8% more cell area (trial T6).
+set pin_access_dont_use {OA222x2_ASAP7* AO221x*_ASAP7* OA33x2_ASAP7* AO32x*_ASAP7* AO222x2_ASAP7*}
+set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} $pin_access_dont_use]
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set clock_period_ps 1250
