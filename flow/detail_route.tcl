@@ -14,8 +14,10 @@ set_layers
 if {![grt::have_routes]} { error "droute: the database holds no global routes" }
 
 # DETAILED ROUTE
+# Every pass writes its markers, so that a route stopped before its end still shows which classes and
+# places each pass left (R11 to R13 were stopped with only the router's tables).
 set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt \
-  -drc_report_iter_step 4 -verbose 1]
+  -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
 
 set violations [drt::detailed_route_num_drvs]
