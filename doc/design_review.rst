@@ -217,5 +217,7 @@ constraints, not the RTL.
      - At placement the cells fill 54% of the area that the macros and their halos leave free (13,826 of
        25,556 um2 in R10), so the target of 0.62 let the placer pack the north band to 62% and leave the
        channels beside the south macros nearly empty. The target is now 0.58, which still leaves room for the
-       tree and the repair buffers (about 8% more area).
-     - run R12 (placement density and the router's first pass)
+       tree and the repair buffers (about 8% more area). The M2 markers themselves, read against R10's cells
+       in record R13, lie inside cells rather than between them (5% within 60 nm of a cell edge, against 19% of
+       random points), and five masters hold a quarter of them; synthesis and repair now leave those out.
+     - run R12 (placement density and the router's first pass); record R13 (where the M2 markers lie, trial T6)

@@ -434,10 +434,30 @@ gives:
      - 44%
      - payload bank 0, ``upper_high`` (85.49, 11.52) um
 
-These figures are for R10's grid, whose core M7 straps are one of each rail every 2.7 um. From run R12 on the
-pitch is 5.4 um, which frees routing tracks. The sign-off IR check on R10's routed database with the 5.4 um grid in
-place of its own read 6.36 mV (0.91%) on VDD and 6.23 mV (0.89%) on VSS, at the same worst points, so the share
-of the budget is unchanged. The macros are counted at estimated powers, so the drop is an estimate as well.
+These figures are for R10's grid, whose core M7 straps are one of each rail every 2.7 um with two-cut stacks. The
+flow's grid from commit ``eb007e3`` on has one M7 strap of each rail every 10.8 um and one cut a layer in the rail
+stacks, which frees routing tracks; the M8 and M9 straps above are unchanged. The sign-off IR check on R10's routed
+database with that grid in place of its own (specification, power grid section) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - rail
+     - drop
+     - share of the 2%
+     - worst point
+   * - VDD
+     - 6.41 mV (0.92%)
+     - 46%
+     - payload bank 1, ``lower_high`` (130.93, 11.90) um
+   * - VSS
+     - 8.43 mV (1.20%)
+     - 60%
+     - a clock leaf buffer at (149.42, 55.08) um
+
+No routed database has this grid yet, so these are estimates on R10's cells and wires. The macros are counted at
+estimated powers, so the drop is an estimate as well.
 
 Power
 =====

@@ -175,6 +175,40 @@ the stage did not produce the figure.
      - 12,060
      - 81,358
 
+   * - R13
+     - frozen (``f006428``)
+     - from the floorplan: one-cut rail stacks every 10.8 um, less of M2 and M3 for global route; global route, and
+       the detailed route in its third pass at the time of this record
+     - -36.8 (global route)
+     - -0.29 (global route)
+     - +4.0 (global route)
+     - 0
+     - 35,582 after the first pass, 6,148 after the second (router)
+     - 12,060
+     - 81,358
+
+   * - T5
+     - frozen (``f006428``)
+     - trial: R13's tree stage without dummy loads, on R13's placement
+     - -14.9 (clock tree)
+     - -0.31 (clock tree)
+     - +2.3 (clock tree)
+     - \-
+     - \-
+     - 12,060
+     - 81,358
+
+   * - T6
+     - frozen (``f006428``)
+     - trial: synthesis without ``OA222x2``, ``AO221``, ``OA33x2``, ``AO32`` and ``AO222x2``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \- (Liberty: 12,049, against 11,831 for the frozen netlist)
+     - 84,420
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -196,6 +230,9 @@ Records:
   R10's global route, and trial T4 with the tree changes for the next run.
 - ``r12_sparse_grid.rst``: the grid with half the stacks, judged by the sign-off's IR check before routing, the
   lower placement density and T4's tree through global route, and the router's first pass on them.
+- ``r13_one_cut_grid.rst``: what the rail stacks' pads cost the router and the one-cut grid at 10.8 um, where the
+  M2 markers lie (inside five masters), the cells that the flow adds, and trials T5 (the tree without dummy loads)
+  and T6 (synthesis without those masters).
 
 RTL freeze
 ==========

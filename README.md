@@ -18,10 +18,14 @@ run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical fai
 
 Run R12 rebuilt the layout from the floorplan with half the grid's rail stacks, a placement density of 0.58 and
 a new clock tree stage (a buffer for each SRAM, chains restitched by leaf, repairs kept off the tree). It reached
-global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow, and the
-sign-off's IR check put the new grid at 0.91% and 0.89%. The router's first pass left 46,333 violations in
-1 h 12 min (R10: 54,511 in 1 h 14 min), and the second had 18,022 left at 90% after another 1 h 29 min, when it was
-stopped. A clean route still does not fit in one working session (record R12).
+global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow. Run R13 then
+put one rail stack of each net every 10.8 um with one cut a layer, and gave global route less of M2 and M3. The
+router's first pass left 35,582 violations in 1 h 6 min (R12: 46,333 in 1 h 12 min), and the second left 6,148 after
+another 1 h 42 min, where R11's second pass had left 14,798 (record R13).
+
+Since R13's tree stage the flow builds the tree without dummy loads (trial T5: 1,444 fewer cells), and synthesis and
+repair leave out the five masters that carried a quarter of the router's M2 markers (trial T6). Neither has been
+routed yet.
 
 ![routed layout of run R10](runs/r10_route.png)
 
@@ -36,11 +40,11 @@ stopped. A clean route still does not fit in one working session (record R12).
 | starting utilization | 54% | 54.0% (60.1% placed, 63.1% after global route) | R12 |
 | hold at FF | WNS >= 0 | -5.6 ps, 27 endpoints (sign-off, routed); +4.0 ps at global route in R12 | R10, R12 |
 | SLVT share | at most 25% of cells | 2.64% on the routed database | R10 |
-| size | about 50,000 instances | 81,358 cells at synthesis (83,411 placed, 90,926 at global route), WINDOW_ENTRIES = 24 | R12 |
+| size | about 50,000 instances | 81,358 cells at synthesis (83,411 placed, 90,926 at global route), WINDOW_ENTRIES = 24; the committed synthesis without the five masters gives 84,420 | R12, R13, trial T6 |
 | macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations, LVS 1,291 shorts (R10); R12's first pass left 46,333 (M2 end-of-line keep-out 13,197, M6 spacing 4,743) | R10, R12 |
-| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89%; the same with R12's grid on R10's routing | R10, R12 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations, LVS 1,291 shorts (R10); R13's first pass left 35,582 (M2 end-of-line keep-out 11,460, M6 spacing 3,365) | R10, R13 |
+| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89%; with R13's grid on R10's routing VDD 0.92%, VSS 1.20% | R10, R13 |
 | testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
 
@@ -49,20 +53,26 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 ## Open items
 
-- Routing is not clean. The detailed route stage runs the router's own schedule (to at most pass 24). In R12 the
-  first pass left 46,333 violations after 1 h 12 min at 12 threads (peak 38.9 GB): M2 end-of-line keep-out
-  13,197, M6 spacing 4,743, M3 spacing 2,809 and M2 shorts 2,768. Every net's pin access goes M1 to M2 to M3
-  (1,220,249 vias, 647,833 of them from M2 to M3), while the global route leaves M5 to M7 at 23%, 15% and 3% of
-  their capacity. A route can't be resumed from a saved pass, since the router does not read its markers back
-  (record R11). Antenna repair (ASAP7 has no antenna rules, and the check finds none) and the ECO stage's timing
-  repair run only on a clean route, so the setup and hold misses stay unrepaired.
+- Routing is not clean. The detailed route stage runs the router's own schedule (to at most pass 24). In R13 the
+  first pass left 35,582 violations after 1 h 6 min at 12 threads: M2 end-of-line keep-out 11,460, M2 recheck
+  4,364, M6 spacing 3,365 and M3 recheck 3,167; the second left 6,148 (M2 end-of-line keep-out 2,118,
+  M6 spacing 1,071). A route can't be resumed from a saved pass, since the
+  router does not read its markers back (record R11), so a route has to end inside one session. Most M2 markers lie
+  inside cells, not between them, and five masters held a quarter of them in R10 (record R13); the synthesis that
+  leaves them out (T6) and the tree without dummy loads (T5) are the next run's changes. Antenna repair (ASAP7
+  has no antenna rules, and the check finds none) and the ECO stage's repairs run only on a clean route, so the
+  setup, hold and slew misses stay unrepaired.
 - Setup at global route is -36.8 ps in R12, worst at the four-way fold adder (`combine.fold_operand`). Its path
   holds 25 carry cells in series (785 ps of 1,204 ps), so the adder is a ripple carry and a parallel-prefix carry
   in the RTL is the fix (record R12). That RTL change has not been made.
-- The clock latency is about 500 ps, and the 5% derates across branches that share only the root drive the hold
-  repair. A shorter tree has not been tried. R12's tree needed 2,400 delay cells (R10: 10,053).
-- The sign-off has not run on R12, so its clock slew (R10: 171.9 ps on payload bank 1's leaf, which R12's SRAM
-  buffers are meant to remove), SE slews and the shift mode's new `scan_en` timing are measured only by the flow.
+- The clock latency is about 490 ps at SS, and the 5% derates across branches that share only the root drive the
+  hold repair. R12's tree needed 2,400 delay cells (R10: 10,053). 15,547 of the 19,668 registers sit behind 403
+  clock gates, most with 9 to 37 registers, and the tree builder puts two or three levels of buffers below each
+  gate (2,383 of its 3,119 buffers). A plan for the gated branches has not been tried.
+- The sign-off has not run since R10, so its clock slew (R10: 171.9 ps on payload bank 1's leaf), SE slews and
+  the shift mode's new `scan_en` timing are measured only by the flow. On R12's global-route database at TT the
+  flow's own timing puts the worst clock pin at 42.7 ps and the SRAMs' clock pins at 26 to 28 ps (a scratch
+  script, not the sign-off).
 - The final stage's router checker needs more than the machine's 47 GB on a routed database, so the stage takes
   the router's own count; the sign-off's routing check runs its own.
 - The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
