@@ -178,12 +178,12 @@ the stage did not produce the figure.
    * - R13
      - frozen (``f006428``)
      - from the floorplan: one-cut rail stacks every 10.8 um, less of M2 and M3 for global route; global route, and
-       the detailed route in its third pass at the time of this record
+       the detailed route stopped with the session in its fourth pass, no database
      - -36.8 (global route)
      - -0.29 (global route)
      - +4.0 (global route)
      - 0
-     - 35,582 after the first pass, 6,148 after the second (router)
+     - 35,582, 6,148 and 4,583 after the first three passes (router)
      - 12,060
      - 81,358
 

@@ -150,6 +150,16 @@ The stage started at 23:41 from R13's global route (12 threads). Pin access took
      - 59 min 10 s, 19,716 (59 min 30 s, 27,532)
      - 1 h 20 min 12 s, 12,278 (1 h 20 min 42 s, 18,022)
      - 1 h 42 min 22 s, 6,148 (R12: stopped at 90%; R11's second pass on R10's route: 14,798); peak 41.4 GB
+   * - 2
+     - 18 min 2 s, 5,644
+     - 36 min 4 s, 5,084
+     - 52 min 16 s, 4,610
+     - 1 h 8 min 40 s, 4,583 (R11's third pass: 12,744 at 60%)
+   * - 3
+     - 9 min 28 s, 3,448
+     - \-
+     - \-
+     - stopped with the session
 
 The first pass's markers by class and layer (R12 in brackets where the class changed most):
 
@@ -188,8 +198,15 @@ lies against can't be told without the pass's marker file, which the stage write
 ``28bc5c3`` on. M2 end-of-line keep-out fell by 13%: it lies inside the cells, which R13 did not change.
 
 The second pass took 1 h 42 min, as long as R12's, but left 6,148 violations: M2 end-of-line keep-out 2,118, M6 spacing 1,071,
-M2 end-of-line 393, M2 recheck 345 and M4 end-of-line keep-out 318. The third pass began at 02:42 and reached
-10% after 3 min 45 s.
+M2 end-of-line 393, M2 recheck 345 and M4 end-of-line keep-out 318. The third pass (02:42 to 03:51) left 4,583 in
+1 h 8 min 40 s: M2 end-of-line keep-out 1,599, M6 spacing 766, M2 end-of-line 297, M4 end-of-line keep-out 275 and
+M2 recheck 248. The fourth pass reached 30% after 9 min 28 s with 3,448. The route was still in that pass when the
+working session had to end, and a stopped route leaves no database, so R13 has none.
+
+Each pass now removes about a quarter of what the one before left (6,148, then 4,583), and the classes that stay
+are M2 end-of-line keep-out, which lies inside the cells (below), and M6 spacing. At that rate the route needs
+several more passes of 30 to 70 minutes after the 4 h 20 min it had run, so the whole route takes longer than a
+session holds beside the stages before it.
 
 Cells the flow adds
 -------------------

@@ -20,8 +20,10 @@ Run R12 rebuilt the layout from the floorplan with half the grid's rail stacks, 
 a new clock tree stage (a buffer for each SRAM, chains restitched by leaf, repairs kept off the tree). It reached
 global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow. Run R13 then
 put one rail stack of each net every 10.8 um with one cut a layer, and gave global route less of M2 and M3. The
-router's first pass left 35,582 violations in 1 h 6 min (R12: 46,333 in 1 h 12 min), and the second left 6,148 after
-another 1 h 42 min, where R11's second pass had left 14,798 (record R13).
+router's first pass left 35,582 violations in 1 h 6 min (R12: 46,333 in 1 h 12 min), the second left 6,148 after
+another 1 h 42 min (R11's second pass: 14,798) and the third 4,583 after 1 h 9 min. The route was in its fourth pass
+(3,448 at 30%) when the session ended, so it has no database, and a route still takes longer than a session holds
+(record R13).
 
 Since R13's tree stage the flow builds the tree without dummy loads (trial T5: 1,444 fewer cells), and synthesis and
 repair leave out the five masters that carried a quarter of the router's M2 markers (trial T6). Neither has been
@@ -55,8 +57,8 @@ flow's own, on placement or global-route parasitics, so they are only a guide to
 
 - Routing is not clean. The detailed route stage runs the router's own schedule (to at most pass 24). In R13 the
   first pass left 35,582 violations after 1 h 6 min at 12 threads: M2 end-of-line keep-out 11,460, M2 recheck
-  4,364, M6 spacing 3,365 and M3 recheck 3,167; the second left 6,148 (M2 end-of-line keep-out 2,118,
-  M6 spacing 1,071). A route can't be resumed from a saved pass, since the
+  4,364, M6 spacing 3,365 and M3 recheck 3,167; the second 6,148 and the third 4,583 (M2 end-of-line
+  keep-out 1,599, M6 spacing 766). A route can't be resumed from a saved pass, since the
   router does not read its markers back (record R11), so a route has to end inside one session. Most M2 markers lie
   inside cells, not between them, and five masters held a quarter of them in R10 (record R13); the synthesis that
   leaves them out (T6) and the tree without dummy loads (T5) are the next run's changes. Antenna repair (ASAP7
