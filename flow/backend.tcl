@@ -27,10 +27,14 @@ set groute_hold_floor_ps -10
 set groute_tns_percent 10
 
 # DETAILED ROUTE
-# Last pass of the detailed router, counted from 0 (-droute_end_iter). The first pass takes 1 h 10 min
-# at 12 threads on this design and leaves some 54,000 violations (record R10). The router stops by itself
-# once a pass leaves none, so this bounds only a route that does not converge.
-set droute_end_iter 24
+# Last pass of the detailed router, counted from 0 (-droute_end_iter). A route that is stopped leaves no
+# database, so the limit is what lets `make signoff` from a clean checkout end inside one working
+# session. Record R13 (12 threads): pin access 7 min, passes of 1 h 6 min, 1 h 42 min and 1 h 9 min
+# leaving 35,582, 6,148 and 4,583 violations, each later pass taking about a quarter of what is left;
+# synthesis to global route about 2 h 40 min. With the final, ECO and view stages (about 40 min in
+# record R10) and the 1 h 25 min sign-off run, one pass ends in about 5 h 45 min and two in about
+# 7 h 30 min. The router stops by itself once a pass leaves none.
+set droute_end_iter 0
 
 # FILL AND EXTRACTION
 # Filler follows the implant of its neighbours, so every Vt in the design needs its own.

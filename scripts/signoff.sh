@@ -17,10 +17,11 @@ fi
 
 # SIGN-OFF COMMAND
 # It runs in the background while the own checks below run, and is judged after them. RECORD=1 renews
-# runs/signoff.csv from this run's figures.
+# runs/signoff.csv from this run's figures. The layout is built by then, so the checks take eight
+# of the machine's cores (R10's run at four took 1 h 25 min).
 record=()
 if [ "${RECORD:-0}" = 1 ]; then record=(--record); fi
-signoff run signoff/afe.toml -j 4 "${record[@]}" > "$build/signoff.log" 2>&1 &
+signoff run signoff/afe.toml -j 8 "${record[@]}" > "$build/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # OWN CHECKS
