@@ -11,17 +11,16 @@ specified in *Babusar-AFE interface*.
 Status
 ======
 
-The block is not signed off. Run R10 is the latest routed database. Its detailed route stopped after one pass of
-the router with 54,511 violations left, and its sign-off run ended ``SIGNOFF FAIL`` with routing, DRC, LVS,
-slack, clocks and electrical failing (the misses are listed in ``signoff/pending``):
+The block is not signed off. These notes describe release 1.0, whose layout is run R14: ``make signoff`` on a
+clean checkout. Its detailed route stops after one pass of the router, the limit that lets the whole flow and the
+sign-off end inside one working session, and that pass left 30,736 violations. The sign-off of R14 therefore fails
+on routing, DRC and LVS, and on the other items that ``signoff/pending`` lists with their figures. Two faults of
+the flow that R14's sign-off found bear on these views: the tree's 3,099 buffers have no supply net in the
+netlists, and the scan restitch moved one functional input, so the final netlist differs from the RTL in 9
+registers (record R14).
 
-* LVS finds 1,291 shorts, and the routing check 38,692 markers, both from the router's violations.
-* Setup misses by 20.4 ps at SS in ``func`` (8 endpoints), and hold by 5.6 ps at FF in both modes (27 endpoints).
-* Clock slew is 171.9 ps against 60 ps at 20 of 19,668 clock pins.
-* 25 pins exceed the 0.32 ns slew limit at SS, 23 of them SE pins of scan flops.
-
-The views of R10 therefore serve chip floorplanning, grid planning and early timing. They are not for tape-out.
-Every figure below is from R10 (sign-off report and flow reports) unless another source is named.
+The views of R14 serve chip floorplanning, grid planning and early timing. They are not for tape-out. Every figure
+below is from R14 (its sign-off report and flow reports) unless another run is named.
 
 Outline
 =======
@@ -53,7 +52,7 @@ Pins
 
 Every signal pin sits on the die edge and is 0.4 um deep. North pins alternate between M5 and M7, west pins between
 M4 and M6. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um. The positions below are read from the
-LEF of R10's database.
+LEF of R14's database (they are the same in every run since R10).
 
 North edge
 ----------
@@ -160,36 +159,36 @@ and the spread of the port registers around that mean:
    :header-rows: 1
    :widths: 22 13 13 13 39
 
-   * - figure (R10 sign-off)
+   * - figure (R14 sign-off)
      - SS
      - TT
      - FF
      - limit
    * - ``clk`` mean arrival at the registers (ps)
-     - 433.7
-     - 313.9
-     - 248.2
+     - 419.1
+     - 304.2
+     - 241.1
      -
    * - ``clk`` port registers, largest offset from the mean (ps)
-     - 17.0
-     - 11.2
-     - 8.9
-     - 62.5, over 548 port registers
+     - 24.4
+     - 19.0
+     - 16.3
+     - 62.5, over 550 port registers
    * - ``cfg_clk`` mean arrival at the registers (ps)
-     - 92.0
-     - 66.1
-     - 51.8
+     - 95.8
+     - 70.0
+     - 55.9
      -
    * - ``cfg_clk`` port registers, largest offset from the mean (ps)
-     - 1.8
-     - 1.8
-     - 1.8
+     - 3.4
+     - 3.1
+     - 3.1
      - 500, over 45 port registers
 
-The sign-off reports 93.6 ps of clock skew. The Liberty view written from R10's database gives, at SS,
-``clk`` a clock tree path of 319.4 ps (min, rise) to 500.1 ps (max, fall) and ``cfg_clk`` 58.0 to 71.6 ps, and at
-FF ``clk`` 200.7 to 315.3 ps. These spans include the 5% OCV. The clock slew miss (171.9 ps at TT on the leaf of
-``sequence_queue.read_stage_bank``) is open.
+The sign-off reports 62.7 ps of clock skew and a clock slew of 33.6 ps at worst at TT (limit 60 ps). The Liberty
+view written from R14's database gives, at SS, ``clk`` a clock tree path of 302.6 ps (min, rise) to 415.7 ps
+(max, fall) and ``cfg_clk`` 61.5 to 79.4 ps, and at FF ``clk`` 194.7 to 251.0 ps and ``cfg_clk`` 41.3 to
+52.1 ps. These spans include the 5% OCV.
 
 Port budgets
 ============
@@ -295,7 +294,7 @@ them. Against the block's netlist they reproduce the sign-off's budgets. Against
 from the clock pin, an input budget B corresponds to an input delay of B plus the mean arrival at that corner, and
 an output budget B to an output delay of B minus it.
 
-Timing at the ports in R10's sign-off:
+Timing at the ports in R14's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +305,17 @@ Timing at the ports in R10's sign-off:
      - TT (ns)
      - FF (ns)
    * - output setup, worst (``scan_out[6]``)
-     - +0.214
-     - +0.314
-     - +0.375
-   * - output hold, worst (``rsp_data[18]``)
-     - +0.078
-     - +0.051
-     - +0.037
+     - +0.199
+     - +0.305
+     - +0.363
+   * - output hold, worst (``rmw_data[179]``)
+     - +0.064
+     - +0.043
+     - +0.026
    * - reset recovery (``rst_n``)
-     - +1.151
-     - +1.186
-     - +1.201
+     - +1.142
+     - +1.181
+     - +1.199
 
 Resets
 ======
@@ -360,7 +359,7 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the chains s
    * - chain
      - clock
      - ports
-     - flops (R10)
+     - flops (R14)
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]`` to ``scan_out[n]``
@@ -371,15 +370,17 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the chains s
      - 57
 
 The chains hold 19,662 of the block's 19,668 flops. The other six, in the reset synchronisers, have an asynchronous
-reset and stay off the chains. The chains are stitched by location after placement, so their order is not fixed and a test pattern set
-must be generated from the final netlist. R10's scan shift simulation passed through all eight chains.
+reset and stay off the chains. The chains are stitched by location after placement and again by clock leaf after
+the tree, so their order is not fixed and a test pattern set must be generated from the final netlist. R14's scan
+shift simulation passed through all eight chains. In R14 the restitch after the tree also moved one functional
+input onto another register (``ingress.pin_request[61]``; see Status), so R14's final netlist is not functionally
+equal to the RTL.
 
 The tester may change ``scan_en`` at most once per shift cycle, within the 4,000 ps budget after the clock edge.
-The current ``shift`` constraints leave ``scan_en`` free and time its tree to every SE pin within the rest of that
-10 ns cycle. R10 was signed off with ``scan_en`` held high in ``shift``, so its own paths are not covered by R10's
-sign-off, and R10's slew misses on 23 SE pins remain. The ``shift`` SDC view was timed on R10's database at SS
-(not a sign-off run): ``scan_en`` reaches its last SE pin (in ``sequence_queue.free_bits[1]``) at 8,277 ps, with
-2,040 ps of slack, and hold holds with 7.2 ps.
+The ``shift`` constraints leave ``scan_en`` free and time its tree to every SE pin within the rest of that 10 ns
+cycle. In R14's sign-off (``shift``, SS) the worst setup path in ``shift`` runs from ``scan_en`` to
+``address_table.entries[32].stored_tail[3]``'s SE pin with 2.897 ns of slack (3.664 ns at TT, 4.092 ns at FF),
+and no pin is over the slew limit at SS.
 
 Supplies
 ========
@@ -414,8 +415,9 @@ analysed at, these feed points, which are integration requirements:
   120 points on VDD and 104 on VSS.
 
 The static drop limit is 2% per rail, counted from these points down to the cells. The drop from the package to
-the bumps belongs to the chip's share of the budget. R10's sign-off IR check (TT, 0.7 V, the sustained workload)
-gives:
+the bumps belongs to the chip's share of the budget. R14's sign-off could not run its power and IR checks, since
+they take their activity from the sustained workload on the final netlist, which fails there (see Status). The
+last routed figures are R10's sign-off IR check (TT, 0.7 V, the sustained workload):
 
 .. list-table::
    :header-rows: 1
@@ -456,13 +458,13 @@ database with that grid in place of its own (specification, power grid section) 
      - 60%
      - a clock leaf buffer at (149.42, 55.08) um
 
-No routed database has this grid yet, so these are estimates on R10's cells and wires. The macros are counted at
+R14 is routed on this grid, but its IR check did not run, so these are estimates on R10's cells and wires. The macros are counted at
 estimated powers, so the drop is an estimate as well.
 
 Power
 =====
 
-The sign-off power check of R10 took the activity of the testbench's sustained workload (one request, one RMW and
+R14's sign-off could not run its power check (see Supplies). The sign-off power check of R10 took the activity of the testbench's sustained workload (one request, one RMW and
 one response per cycle, 3,872 ns) and computed power in ``func`` at TT on the routed netlist. The run used
 283.2 nJ:
 
@@ -536,7 +538,7 @@ The macros come from the memory release, which withdraws ``fakeram_256x128`` and
   that touches a macro (the read paths, the macro inputs, and the block's Liberty arcs through them) is an
   estimate.
 * The platform has no layout for them, so the block's GDS holds them as empty cells. The chip must merge the
-  released layouts at these instances, and R10's DRC and LVS took them as black boxes by their LEF pins.
+  released layouts at these instances, and R14's DRC and LVS took them as black boxes by their LEF pins.
 * Their clock pins are sinks of the ``clk`` tree, balanced with the registers.
 
 Hand-off views
@@ -574,16 +576,16 @@ took the slow clock-to-output. The ports' driving cell is left out of them, sinc
 every arc, clock pins included. The SDC views keep it.
 
 The SPEF comes from OpenROAD's extraction with the platform's rules, which is how the sign-off extracts. ASAP7 has
-one set of rules, so both files hold the same parasitics. Written from R10's database, each differs from the
-sign-off's SPEF of R10 (SS, TT and FF alike) only in its date line.
+one set of rules, so both files hold the same parasitics. In R14 each differs from the sign-off's SPEF (SS, TT and
+FF alike) only in its date line.
 
-In the SDC views of R10 the reference registers are ``return_path.group_entry[366]`` for ``clk`` and
-``register_port.request_sync.d`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own
-(for ``clk`` in R10, ``combine.entry_fields[22]`` at SS and ``address_table.entries[5]`` at FF), so a port path
-timed with the views can differ slightly from the sign-off's figure. The macro derates
-appear twice in the SDC views, once for each corner's copy of the macro libraries.
+In the SDC views of R14 the reference registers are ``address_table.entries[43].stored_address[11]`` for ``clk``
+and ``cfg_reset`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own, so a port path timed
+with the views can differ slightly from the sign-off's figure. The macro derates appear twice in the SDC views,
+once for each corner's copy of the macro libraries.
 
-Every view was rebuilt from R10's database, in a separate build folder, with OpenROAD at 2 threads:
+In R14, ``make signoff`` built the views from a clean checkout (OpenROAD at 8 threads, the sessions one after the
+other, times from the logs' dates):
 
 .. list-table::
    :header-rows: 1
@@ -594,15 +596,13 @@ Every view was rebuilt from R10's database, in a separate build folder, with Ope
      - time
    * - ``slow``
      - SPEF, Liberty, netlists, LEF
-     - 5 min 36 s
+     - 3 min 15 s
    * - ``fast``
      - SPEF, Liberty
-     - 5 min 24 s
+     - 3 min 16 s
    * - ``func``, ``shift``
      - SDC
-     - 4 min 40 s, 4 min 9 s
-   * - ``make views`` in all
+     - 2 min 48 s, 2 min 36 s
+   * - ``make views`` in all, after the GDS
      -
-     - 19 min 51 s, 3.1 GB at most
-
-The GDS was not streamed again for this. R10's GDS was used as it was.
+     - 11 min 55 s

@@ -532,7 +532,8 @@ westmost.
      - 535
      -
 
-The 535 pins sit about 0.47 um apart on average along the 253 um edge, alternating between M5 and M7.
+The 535 pins sit 0.489 um apart on average (never closer than 0.432 um) along the core's 263.52 um north edge,
+alternating between M5 and M7 (run R10's placed database, as read for the integration notes).
 
 The west edge carries ``clk`` and ``rst_n`` at mid-height, ``cfg_clk``, ``cfg_rst_n`` and the ``csr_`` pins to the
 north, and the ``scan_`` pins to the south. The west pins beside the group store reach the core over it on M5 to M7.
@@ -568,6 +569,40 @@ Timing repair leaves the tree's buffers and clock gates as built. In trial T4, s
 above the clock gates to SLVT, which clocked the gates 35 ps early and made their enables the worst endpoints. The
 clock nets may use M2 to M7. Held to M4 and up, every sink's stack down to its pin crowded M2 and M3, and the
 router's first pass ran about 1.6 times slower (record R10).
+
+The tree as built in run R14 (release 1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - buffers
+     - ``BUFx12`` (root and inner levels) and ``BUFx8``, no dummy loads: 2,465 ``BUFx12`` and 600 ``BUFx8`` in
+       the final netlist, 3,099 tree cells in all besides the 403 clock gates
+   * - clock wire
+     - estimated on M5 (``set_wire_rc -clock -layer M5``, 19.3 ohm and 0.172 fF a micron in the platform's
+       layer table), in place of the platform's default clock wire of 51.4 ohm and 0.145 fF a micron
+   * - sinks
+     - 19,668 registers and the 12 SRAM clock pins; 15,547 registers behind the 403 clock gates
+   * - hold buffers
+     - 2,541 (the instances named ``hold*`` in the final netlist), from the tree and global-route stages
+   * - insertion delay at SS (Liberty view)
+     - ``clk`` 302.6 ps (min, rise) to 415.7 ps (max, fall); ``cfg_clk`` 61.5 to 79.4 ps
+   * - insertion delay at FF (Liberty view)
+     - ``clk`` 194.7 to 251.0 ps; ``cfg_clk`` 41.3 to 52.1 ps
+   * - mean arrival at the registers (sign-off)
+     - ``clk`` 419.1 ps at SS, 304.2 ps at TT, 241.1 ps at FF; ``cfg_clk`` 95.8, 70.0 and 55.9 ps
+   * - port registers, largest offset from the mean (sign-off, ``func``)
+     - ``clk`` 24.4 ps at SS over 550 port registers (limit 62.5 ps); ``cfg_clk`` 3.4 ps
+   * - clock skew (sign-off)
+     - 62.7 ps
+   * - clock slew at TT (sign-off)
+     - 33.6 ps at worst, against the limit of 60 ps
+
+These spans include the 5% OCV. The margins that the tree is held to are the specification's limits: clock slew at
+most 60 ps at TT, and the port registers within 62.5 ps of the mean arrival in ``func``.
 
 Power grid
 ==========

@@ -209,6 +209,52 @@ the stage did not produce the figure.
      - \- (Liberty: 12,049, against 11,831 for the frozen netlist)
      - 84,420
 
+   * - R14
+     - frozen (``f006428``)
+     - release 1.0: ``make signoff`` on a clean clone of ``69049eb``; synthesis without the five masters, the tree
+       without dummy loads, one router pass; sign-off ``SIGNOFF FAIL``
+     - -4.2 (sign-off)
+     - -0.004 (sign-off)
+     - -0.07 (sign-off)
+     - 0
+     - 30,736 after the first pass (router)
+     - 12,049
+     - 84,420
+
+   * - T7
+     - frozen (``f006428``)
+     - trial: ABC's delay target 1,000 ps instead of 1,250 ps; synthesis only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,051
+     - 84,420
+
+   * - T8
+     - frozen (``f006428``)
+     - trial: the fold stage's carry and sum mapped for delay (branch ``trial/fold-carry``); to global route at 6
+       threads beside R14
+     - -17.9 (global route)
+     - -0.12 (global route)
+     - +3.6 (global route)
+     - 0
+     - \-
+     - 12,226
+     - 85,426
+
+   * - T9
+     - frozen (``f006428``)
+     - trial: every adder and comparator mapped for delay; synthesis only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,455
+     - 88,742
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -233,6 +279,8 @@ Records:
 - ``r13_one_cut_grid.rst``: what the rail stacks' pads cost the router and the one-cut grid at 10.8 um, where the
   M2 markers lie (inside five masters), the cells that the flow adds, and trials T5 (the tree without dummy loads)
   and T6 (synthesis without those masters).
+- ``r14_release.rst``: release 1.0 from a clean checkout, the third attempt at the route, the two faults of the
+  flow that its sign-off found, and trials T7 to T9 on the fold adder's carry.
 
 RTL freeze
 ==========

@@ -7,96 +7,97 @@ that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 S
 SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
 `doc/interface.rst`.
 
-**Status: not signed off.** The RTL is frozen (commit `f006428`). Run R10 took the design from synthesis to a
-routed, streamed layout and ran `make signoff` on it. Its detailed route stage stopped after one pass of the
-router, which left 54,511 router violations, so the layout is not clean: the sign-off's LVS finds 1,291 shorts,
-and antenna and ECO repair wait for a clean route. Setup misses by 20.4 ps at SS and hold by 5.6 ps at FF on the
-sign-off's extraction. The function, logic, placement, grid, power and parasitic checks pass on the routed
-database, as do the scan shift simulation, the reset check, the SLVT share and the read-path check. The sign-off
-run ended SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical failing, each listed in
-`signoff/pending` (records R9 and R10; open items below).
+**Status: release 1.0, not signed off.** Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those
+of commit `69049eb`, and its figures come from run R14: `RECORD=1 make signoff` on a clean clone of that commit,
+which built every stage from synthesis, the views and the GDS, and ran the sign-off and the own checks in one
+session (record R14). The sign-off ended `SIGNOFF FAIL`: 15 checks passed; gatesim, equiv, rtl, grid, power, ir and clocks failed; routing, drc, lvs,
+slack and electrical are open under `signoff/pending`. Clocks failed only on a stale pending row: clock slew
+now passes (33.6 ps at TT against 60 ps), and the row is removed.
 
-Run R12 rebuilt the layout from the floorplan with half the grid's rail stacks, a placement density of 0.58 and
-a new clock tree stage (a buffer for each SRAM, chains restitched by leaf, repairs kept off the tree). It reached
-global route at -36.8 ps (TNS -0.29 ns) with hold met at both corners, 90,926 cells and no overflow. Run R13 then
-put one rail stack of each net every 10.8 um with one cut a layer, and gave global route less of M2 and M3. The
-router's first pass left 35,582 violations in 1 h 6 min (R12: 46,333 in 1 h 12 min), the second left 6,148 after
-another 1 h 42 min (R11's second pass: 14,798) and the third 4,583 after 1 h 9 min. The route was in its fourth pass
-(3,448 at 30%) when the session ended, so it has no database, and a route still takes longer than a session holds
-(record R13).
+The flow stops the router after one pass, since a stopped route leaves no database and one pass is what lets the
+whole flow and the sign-off end inside a working session. That pass left 30,736 violations, so routing, DRC and
+LVS fail on the unfinished route, and the ECO stage, which repairs only a clean route, left setup at -4.2 ps (one
+endpoint) and hold at -0.07 ps (one endpoint) on the sign-off's extraction. Three attempts at a route that
+converges inside a session (R12, R13, R14) have missed; the best pass counts and the classes that limit them are
+under Open items. R14's sign-off also found two faults of the flow, in stages that no run before R14 took to
+sign-off: the scan restitch after the tree moved one functional input onto another register (equivalence and
+gate-level simulation fail), and the tree's 3,099 buffers were left off the supply nets. Both are open in this
+release.
 
-Since R13's tree stage the flow builds the tree without dummy loads (trial T5: 1,444 fewer cells), and synthesis and
-repair leave out the five masters that carried a quarter of the router's M2 markers (trial T6). Neither has been
-routed yet.
-
-![routed layout of run R10](runs/r10_route.png)
+![routed layout of run R14](runs/r14_route.png)
 
 ## Targets and measured results
 
+Figures are from R14's sign-off unless the row says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | routed, sign-off extraction -20.4 ps (8 endpoints, TNS -0.05 ns); global route -36.8 ps (TNS -0.29 ns) in R12 | R10, R12 |
-| latency, request to RMW, uncontended | at most 9 cycles | 9 | bench `+test=workload` |
-| throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | bench `+test=workload` |
-| outline | 2:1, long side north | 263.52 x 131.76 um core, 267.84 x 133.92 um die (35,869 um2, limit 35,870), frozen | R12 |
-| starting utilization | 54% | 54.0% (60.1% placed, 63.1% after global route) | R12 |
-| hold at FF | WNS >= 0 | -5.6 ps, 27 endpoints (sign-off, routed); +4.0 ps at global route in R12 | R10, R12 |
-| SLVT share | at most 25% of cells | 2.64% on the routed database | R10 |
-| size | about 50,000 instances | 81,358 cells at synthesis (83,411 placed, 90,926 at global route), WINDOW_ENTRIES = 24; the committed synthesis without the five masters gives 84,420 | R12, R13, trial T6 |
-| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R6 |
-| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R6 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 54,511 violations, LVS 1,291 shorts (R10); R13's first pass left 35,582 (M2 end-of-line keep-out 11,460, M6 spacing 3,365) | R10, R13 |
-| static IR drop | at most 2% per rail | sign-off ir check at TT on the routed database: VDD 0.91%, VSS 0.89%; with R13's grid on R10's routing VDD 0.92%, VSS 1.20% | R10, R13 |
-| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | sign-off function checks on the frozen RTL |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | -4.2 ps, 1 of 40,925 endpoints (`combine.fold_operand[39]`); the flow's global route -12.2 ps | R14 |
+| hold at FF | WNS >= 0 | -0.07 ps, 1 endpoint (`sequence_queue.new_link[2]`) in both modes | R14 |
+| latency, request to RMW, uncontended | at most 9 cycles | 9 | R14, bench `+test=workload` |
+| throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | R14, bench `+test=workload` |
+| outline | 2:1, long side north | 263.52 x 131.76 um core, 267.84 x 133.92 um die (35,869 um2, limit 35,870), frozen | R14 |
+| starting utilization | 54% | 54.7% of the core at the floorplan (the check allows one point); 63.1% after global route | R14 |
+| SLVT share | at most 25% of cells | 2.75% on the final database | R14 |
+| size | about 50,000 instances | 84,420 cells at synthesis, 91,931 after global route, WINDOW_ENTRIES = 24 | R14 |
+| macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R14 |
+| pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R14 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; one router pass left 30,736 violations; the sign-off's routing check 20,053 markers (M2 end-of-line keep-out 7,830, M6 spacing 3,701) and 2,258 shorts; LVS 1,444 shorts | R14 |
+| static IR drop | at most 2% per rail | not measured in R14: the power and IR checks need the workload to pass on the final netlist, which the restitch fault breaks. With R14's grid on R10's routing (sign-off `ir --only`) VDD 0.92%, VSS 1.20% | R14 |
+| slew | 0.32 ns | none over at SS; 14 pins over at FF (worst 0.331 ns) | R14 |
+| clock slew at TT | 60 ps | 33.6 ps worst (`combine.entry_fields[3].fields[114]`), 0 of 19,668 pins over | R14 |
+| testbench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 11 of 11 RTL runs; 99.87% lines, 99.67% branches; 26 of 30 and 18 of 20 mutants caught | R14 |
 | protocol model | no error at the smallest colliding size | both models pass, seven bad variants caught | `make model` |
-
-Figures from the bench come from `signoff run --only design,bench` on the committed RTL. Timing figures are the
-flow's own, on placement or global-route parasitics, so they are only a guide to sign-off.
 
 ## Open items
 
-- Routing is not clean. The detailed route stage runs the router's own schedule (to at most pass 24). In R13 the
-  first pass left 35,582 violations after 1 h 6 min at 12 threads: M2 end-of-line keep-out 11,460, M2 recheck
-  4,364, M6 spacing 3,365 and M3 recheck 3,167; the second 6,148 and the third 4,583 (M2 end-of-line
-  keep-out 1,599, M6 spacing 766). A route can't be resumed from a saved pass, since the
-  router does not read its markers back (record R11), so a route has to end inside one session. Most M2 markers lie
-  inside cells, not between them, and five masters held a quarter of them in R10 (record R13); the synthesis that
-  leaves them out (T6) and the tree without dummy loads (T5) are the next run's changes. Antenna repair (ASAP7
-  has no antenna rules, and the check finds none) and the ECO stage's repairs run only on a clean route, so the
-  setup, hold and slew misses stay unrepaired.
-- Setup at global route is -36.8 ps in R12, worst at the four-way fold adder (`combine.fold_operand`). Its path
-  holds 25 carry cells in series (785 ps of 1,204 ps), so the adder is a ripple carry and a parallel-prefix carry
-  in the RTL is the fix (record R12). That RTL change has not been made.
-- The clock latency is about 490 ps at SS, and the 5% derates across branches that share only the root drive the
-  hold repair. R12's tree needed 2,400 delay cells (R10: 10,053). 15,547 of the 19,668 registers sit behind 403
-  clock gates, most with 9 to 37 registers, and the tree builder puts two or three levels of buffers below each
-  gate (2,383 of its 3,119 buffers). A plan for the gated branches has not been tried.
-- The sign-off has not run since R10, so its clock slew (R10: 171.9 ps on payload bank 1's leaf), SE slews and
-  the shift mode's new `scan_en` timing are measured only by the flow. On R12's global-route database at TT the
-  flow's own timing puts the worst clock pin at 42.7 ps and the SRAMs' clock pins at 26 to 28 ps (a scratch
-  script, not the sign-off).
-- The final stage's router checker needs more than the machine's 47 GB on a routed database, so the stage takes
-  the router's own count; the sign-off's routing check runs its own.
-- The size is 1.6 times the plan's 50,000 instances at the smallest legal window.
-- CI takes 36 to 47 minutes against an aim of 20. The function checks already run beside the flow and take about
-  9 minutes; synthesis and the timing- and routability-driven global placement are the long pole.
+- Routing does not converge inside a session. The stage stops the router after its first pass
+  (`droute_end_iter 0`, derived in `flow/backend.tcl`). First passes: R12 46,333 violations in 1 h 12 min, R13
+  35,582 in 1 h 6 min, R14 30,736 in 55 min at 12 threads; R13's second and third passes left 6,148 and 4,583
+  after another 1 h 42 min and 1 h 9 min, about a quarter fewer each. In R14's pass the classes are M2
+  end-of-line keep-out 7,917 (inside cells: the scan flop `SDFHx1` holds 3,216 of the 9,241 M2 markers that lie
+  in a cell), M2 recheck 4,233, M6 spacing 3,707 (all but six against the rail stacks' pads) and M3 recheck
+  2,951. This is the best figure of the three attempts, and routing, DRC and LVS stay open with it.
+- The scan restitch after the tree reconnected the first pin on the way from each chain's last flop to
+  `scan_out`. Where that pin was the input of a buffer that also fed logic, the logic moved onto the chain's new
+  last flop: in R14 one NOR input in the ingress queue took another register, the sign-off's equivalence finds 9
+  registers that differ, and every gate-level run of the final netlist fails (record R14).
+- `global_connect` skips cells marked do-not-touch, which the tree's cells are since R12, so 6,198 supply pins
+  of the tree's 3,099 buffers were on no net in R14 (the sign-off's grid check).
+- The sign-off's RTL comparison of the final netlist fails (2,614 of 19,317 registers, 327 without a partner;
+  R10 passed it), and its power and IR checks could not run, since the sustained workload fails on the final
+  netlist. All three follow the final netlist, so they are judged again only on a run without the restitch fault.
+- The own check on bad inputs could not write its SLVT case on R14's database, since the tree's cells refuse a
+  master swap, so `make signoff` reports it as failed.
+- Setup: after global route the worst paths are the enables of the address table's clock gates (-12.2 ps),
+  whose clock arrives early in the tree. The fold adder's carry was a ripple of complex cells from ABC's area
+  recovery; mapping that cone for delay (trial T8, branch `trial/fold-carry`) takes it off the worst paths but
+  adds 177 um2, which puts the floorplan check's starting utilization at 55.2%, outside its tolerance. Open.
+- Clocks: 15,547 of the 19,668 registers sit behind 403 clock gates, and the tree puts two or three levels of
+  buffers below each gate. A plan for the gated branches has not been tried. In R14 the clock slew at TT is 33.6 ps at worst, and the port registers lie within 24.4 ps of the mean arrival at SS (limit 62.5 ps).
+- CI takes 42 to 63 minutes against an aim of 20. Synthesis and the timing- and routability-driven global
+  placement are the long pole.
+- The size is 1.7 times the plan's 50,000 instances at the smallest legal window.
+- R14 ran from a clean clone with no locked limits beside it, so the sign-off's lock check was not applied in that
+  run (N/A); CI applies it on every landing.
 
 ## Memory map
 
 The release withdraws `fakeram_256x128` and `fakeram_256x64`. The flow's setup stage builds the macro list from the
 platform and drops both.
 
-| logical array | before the release | now | depth x width | read-path slack at SS |
-|---|---|---|---|---|
-| payload bank 0, 1 (operand, compare value) | one `fakeram_256x128` each | four `fakeram7_128x64` each, two deep by two wide | 256 x 128 | +473 (bank 0), +459 (bank 1) |
-| metadata bank 0, 1 (opcode, address bit 2, tag, link) | `fakeram7_256x32` each | unchanged | 256 x 32 | +253 (bank 0), +265 (bank 1) |
-| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +705 |
+| logical array | before the release | now | depth x width | read-path slack at SS (ps) | macro inputs (ps) |
+|---|---|---|---|---|---|
+| payload bank 0 (operand, compare value) | one `fakeram_256x128` | four `fakeram7_128x64`, two deep by two wide | 256 x 128 | +467.9 | +38.8 |
+| payload bank 1 | one `fakeram_256x128` | four `fakeram7_128x64`, two deep by two wide | 256 x 128 | +565.9 | +21.9 |
+| metadata bank 0 (opcode, address bit 2, tag, link) | `fakeram7_256x32` | unchanged | 256 x 32 | +269.4 | +42.6 |
+| metadata bank 1 | `fakeram7_256x32` | unchanged | 256 x 32 | +294.5 | +25.6 |
+| group store (tags, prefixes) | two `fakeram7_64x256` | unchanged | 128 x 256 | +654.1 | +361.6 |
 
-The slack is that of the paths from each macro's read data, in ps, from `make check-read-path` on the routed
-database of run R10 with the flow's extraction. The macros have a typical timing view only, so these figures are
-estimates with a 10% derate on the macro. The same run gives the macros' input paths (address, enable, write
-data) +28.6 ps (payload bank 0), -4.2 ps (payload bank 1), +25.4 ps (metadata bank 0), +34.0 ps (metadata bank 1)
-and +516.5 ps (group store).
+The slack is that of the paths from each macro's read data, and of the paths into its address, enable and write
+data, from `make check-read-path` on R14's final database with its extraction (the sign-off's SPEF of R14 is the
+same file but for its date line). The block is not signed off, and the macros have a typical timing view only, so
+these figures are estimates with a 10% derate on the macro.
 
 ## Building and testing
 
@@ -112,7 +113,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 | `make views` | the hand-off views in `build/afe/views/`: LEF abstract, netlists with and without physical cells, Liberty and SPEF for SS and FF, SDC for `func` and `shift`, and the GDS (see `doc/integration.rst`) |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make signoff-function` | the bench, coverage and mutants through `signoff` |
-| `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` beside the own checks on the final database; a miss passes only where `signoff/pending` lists it; `RECORD=1` renews `runs/signoff.csv` (generated by the sign-off run, last by R10) |
+| `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` beside the own checks on the final database; a miss passes only where `signoff/pending` lists it; `RECORD=1` renews `runs/signoff.csv` (generated by the sign-off run, last by R14) |
 | `make check-scan check-slvt check-read-path check-floorplan check-reset-x` | the own checks one at a time |
 
 `build/` may be a link to a folder outside the checkout. Stage outputs are never committed.
