@@ -221,3 +221,21 @@ constraints, not the RTL.
        in record R13, lie inside cells rather than between them (5% within 60 nm of a cell edge, against 19% of
        random points), and five masters hold a quarter of them; synthesis and repair now leave those out.
      - run R12 (placement density and the router's first pass); record R13 (where the M2 markers lie, trial T6)
+   * - F5
+     - The tree stage's scan restitch reconnected the first pin on the way from a chain's last flop to
+       ``scan_out``. Where that was a buffer that also fed logic, the logic moved onto the chain's new last flop
+       (R14: 9 registers differ in the sign-off's equivalence, and every gate-level run of the final netlist
+       fails).
+     - high
+     - The restitch reconnects only the input of the cell that drives the port's own net, and the tree stage
+       stops if the source of any functional input changes while the chains are stitched.
+     - the stage's own comparison, seen to keep 205,138 sources with the fix and to stop on the old code on R14's
+       placed database (record R14); the sign-off's equivalence and gate-level simulation once a flow runs
+   * - F6
+     - ``global_connect`` skips do-not-touch cells, and the tree's cells are marked so that repair leaves them,
+       so the tree's 3,099 buffers had no supply nets (R14: 6,198 pins in the sign-off's grid check).
+     - high
+     - The tree, final and ECO stages connect supplies with the marks lifted and stop if any supply pin is left
+       on no net.
+     - the stages' own count, seen to find 6,198 pins and then none on R14's final database, and one pin taken
+       off again (record R14); the sign-off's grid check once a flow runs

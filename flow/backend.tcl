@@ -101,6 +101,97 @@ proc set_layer_adjustments {} {
   }
 }
 
+# Supply pins of every instance onto VDD and VSS. global_connect skips instances marked do-not-touch
+# (ODB-0383), which keep_tree marks, so in run R14 the 3,099 buffers of the tree had no supply net
+# (6,198 pins in the sign-off's grid check). The marks are lifted for the connection and put back.
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  foreach inst $kept { $inst setDoNotTouch 1 }
+  set open [open_supply_pins]
+  if {$open} { error "connect_supplies: $open supply pins on no net" }
+  puts "connect_supplies: every supply pin on its net, [llength $kept] kept instances included"
+}
+
+proc open_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+    }
+  }
+  return $open
+}
+
+# The source of a net through buffers, delay cells and inverters: the first other driver's pin, or the
+# port, with the number of inversions on the way.
+proc net_source {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list [lsort $ports] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list [$inst getName]/[[$driver getMTerm] getName] $inversions]
+    }
+    if {[string match INV* $master]} { incr inversions }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set input $iterm }
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return [list unconnected $inversions] }
+  }
+}
+
+# The source of every signal input of every cell that is not a buffer or inverter, scan inputs (SI)
+# left out, and of every output port but the scan outputs. Stitching the scan chains may change only
+# what is left out.
+proc functional_sources {} {
+  set sources [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set sources [$inst getName]/[[$iterm getMTerm] getName] [net_source $net]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    dict set sources [$bterm getName] [net_source [$bterm getNet]]
+  }
+  return $sources
+}
+
+proc check_functional_sources {before what} {
+  set after [functional_sources]
+  set changed {}
+  dict for {pin source} $before {
+    if {![dict exists $after $pin]} { lappend changed "$pin (gone)"; continue }
+    if {[dict get $after $pin] ne $source} { lappend changed "$pin: [lindex $source 0] became [lindex [dict get $after $pin] 0]" }
+  }
+  if {[llength $changed]} {
+    error "$what: [llength $changed] functional inputs changed their source: [join [lrange $changed 0 4] {; }]"
+  }
+  puts "$what: the sources of [dict size $before] functional inputs are unchanged"
+}
+
 # Repairs leave the tree's buffers and clock gates as the tree built them. In trial T4, setup repair at
 # global route swapped seven buffers above the clock gates to SLVT, which moved the gates' clock 35 ps
 # earlier and made their enables the worst endpoints.

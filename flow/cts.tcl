@@ -145,14 +145,20 @@ proc chain_step {net id} {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
       set found [chain_step [$output getNet] $id]
       if {[llength $found]} {
-        lassign $found kind object cells
-        return [list $kind $object [linsert $cells 0 $inst] $iterm]
+        # The pin returned is the one nearest the port: the input of the cell that drives the port's
+        # own net. A cell nearer the flop may also drive functional loads of the last flop, and
+        # reconnecting its input moved them onto the new last flop (run R14: nine registers of the
+        # ingress queue and one of payload bank 0 lost their source in the sign-off's equivalence).
+        lassign $found kind object cells entry
+        if {![llength $cells]} { set entry $iterm }
+        return [list $kind $object [linsert $cells 0 $inst] $entry]
       }
     }
   }
   return {}
 }
 
+set sources_before_stitching [functional_sources]
 set chain_cells {}
 set band_height [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
 set leaf_links 0
@@ -174,7 +180,7 @@ dict for {clock chain_ids} $scan_clock_chains {
       lappend flops $object
       set net [[$object findITerm QN] getNet]
     }
-    # The first pin on the way from the last QN to scan_out takes the new last QN.
+    # The pin nearest scan_out on the way from the last QN (see chain_step) takes the new last QN.
     set tail $entry
 
     # ORDER
@@ -273,6 +279,7 @@ while {$changed} {
   }
 }
 puts "cts: scan chains stitched in leaf order, $leaf_links links within one leaf, $removed chain buffers removed"
+check_functional_sources $sources_before_stitching "cts: scan stitching"
 
 # CONSTRAINTS AFTER THE TREE
 estimate_parasitics -placement
@@ -289,4 +296,6 @@ check_placement -verbose
 estimate_parasitics -placement
 stage_report cts
 
+# The tree's buffers and the hold buffers onto the supplies.
+connect_supplies
 write_db $build_dir/5_1_cts.odb

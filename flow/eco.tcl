@@ -154,9 +154,7 @@ if {![llength $violations] || $router_violations > 0} {
   # FILL AND SUPPLIES
   filler_placement $fill_cells
   check_placement -verbose
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
+  connect_supplies
 
   write_outputs
 

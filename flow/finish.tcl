@@ -10,9 +10,7 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/finish_grid_$net.txt
 }

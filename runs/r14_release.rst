@@ -239,3 +239,20 @@ The own checks: the scan shift simulation passed through all eight chains, the f
 failed on its bad input, the SLVT share is 2.75%, the read-path check passed (table in the README's memory map),
 the floorplan check passed (starting utilization 54.7%), and the check on bad inputs failed (below).
 ``make signoff`` ended "2 failed, 0 open".
+
+Fixes after release 1.0
+-----------------------
+
+These are on main after the ``v1.0`` tag and have not run through a flow.
+
+- The restitch reconnects the input of the cell that drives the port's own net. The tree stage records the source
+  of every functional input before stitching (every input but SI of every cell that is not a buffer, delay cell
+  or inverter, traced back through those, and every output port but ``scan_out``) and stops if any has changed
+  afterwards. On R14's placed database (a scratch script running the stage's stitching alone) the new code kept
+  all 205,138 sources, and the old code stopped on ``_115352_/B``, whose source became another register.
+- The tree, final and ECO stages connect supplies through ``connect_supplies``, which lifts the do-not-touch marks
+  for the connection, puts them back and stops if any supply pin is left on no net. On R14's final database it
+  connected the 6,198 pins, and with one pin taken off again its count found that pin (scratch script).
+- The SLVT case leaves the do-not-touch cells out. On R14's final database it wrote a copy at 30.78% SLVT, which
+  the SLVT check failed as it should; the read-path case also still works there (the check failed on the
+  unclocked macro). The scan case was not rerun.

@@ -12,6 +12,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  # The tree's cells are marked do-not-touch, which swapMaster refuses (run R14).
+  if {[$inst isDoNotTouch]} continue
   if {[incr index] % 10 >= 3} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin eq "NULL"} continue

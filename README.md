@@ -21,8 +21,8 @@ endpoint) and hold at -0.07 ps (one endpoint) on the sign-off's extraction. Thre
 converges inside a session (R12, R13, R14) have missed; the best pass counts and the classes that limit them are
 under Open items. R14's sign-off also found two faults of the flow, in stages that no run before R14 took to
 sign-off: the scan restitch after the tree moved one functional input onto another register (equivalence and
-gate-level simulation fail), and the tree's 3,099 buffers were left off the supply nets. Both are open in this
-release.
+gate-level simulation fail), and the tree's 3,099 buffers were left off the supply nets. Both are fixed on main
+after release 1.0 and have not run through a flow since.
 
 ![routed layout of run R14](runs/r14_route.png)
 
@@ -61,14 +61,20 @@ Figures are from R14's sign-off unless the row says otherwise.
 - The scan restitch after the tree reconnected the first pin on the way from each chain's last flop to
   `scan_out`. Where that pin was the input of a buffer that also fed logic, the logic moved onto the chain's new
   last flop: in R14 one NOR input in the ingress queue took another register, the sign-off's equivalence finds 9
-  registers that differ, and every gate-level run of the final netlist fails (record R14).
+  registers that differ, and every gate-level run of the final netlist fails (record R14). Since release 1.0
+  the restitch reconnects only the input of the cell that drives the port's own net, and the tree stage stops if
+  any functional input changes its source while the chains are stitched (on R14's placement: 205,138 sources
+  kept; the old code stopped on the changed input). Not yet run through a flow.
 - `global_connect` skips cells marked do-not-touch, which the tree's cells are since R12, so 6,198 supply pins
-  of the tree's 3,099 buffers were on no net in R14 (the sign-off's grid check).
+  of the tree's 3,099 buffers were on no net in R14 (the sign-off's grid check). Since release 1.0 the tree,
+  final and ECO stages lift the marks to connect supplies and stop if a supply pin is left on no net (on R14's
+  final database: 6,198 pins, then none). Not yet run through a flow.
 - The sign-off's RTL comparison of the final netlist fails (2,614 of 19,317 registers, 327 without a partner;
   R10 passed it), and its power and IR checks could not run, since the sustained workload fails on the final
   netlist. All three follow the final netlist, so they are judged again only on a run without the restitch fault.
 - The own check on bad inputs could not write its SLVT case on R14's database, since the tree's cells refuse a
-  master swap, so `make signoff` reports it as failed.
+  master swap, so `make signoff` reports it as failed. Since release 1.0 the case leaves them out (on R14's final
+  database it wrote a copy at 30.8% SLVT, which the check failed).
 - Setup: after global route the worst paths are the enables of the address table's clock gates (-12.2 ps),
   whose clock arrives early in the tree. The fold adder's carry was a ripple of complex cells from ABC's area
   recovery; mapping that cone for delay (trial T8, branch `trial/fold-carry`) takes it off the worst paths but
