@@ -71,7 +71,7 @@ Stages
 Synthesis to global route took 2 h 6 min, where ``flow/backend.tcl`` had allowed 2 h 40 min.
 
 The worst paths at global route are the enables of the address table's clock gates (``entries[15].head_gate``,
--12.2 ps, and ten more within 6 ps) and ``combine.fold_operand[35]`` (-8.9 ps). Global route's demand is that of
+-12.2 ps, and nine of the next ten, down to -5.9 ps) and ``combine.fold_operand[35]`` (-8.9 ps). Global route's demand is that of
 R13 within 3% on M2 to M4 (M2 211,968, M3 431,230, M4 437,136); M5 has 4% less (230,752), M6 5% more (137,409)
 and M7 28% less (15,282).
 
@@ -115,10 +115,10 @@ spacing markers against VDD or VSS.
 Leaving out the five masters took M2's end-of-line keep-outs down by 31%. Of the M2 markers that lie inside a
 cell (9,241, read against R14's database with the scratch script of record R13), the scan flop ``SDFHx1`` holds
 3,216 (164 for every 1,000 flops), then ``OA22x2`` 1,103 (202 per 1,000), ``AO21x1`` 934 (106), ``OA211x2``
-717 (192), ``OR3x1`` 535 (123) and the clock buffer ``BUFx12`` 530 (182). The M6 class is all signal wires
-against the rail stacks' pads, as in R10 and R12.
+717 (192), ``OR3x1`` 535 (123) and the clock buffer ``BUFx12`` 530 (182). All but six of the M6
+markers are signal wires against the rail stacks' pads, as in R10 and R12.
 
-A pass that removes 14% of the first pass's violations and takes 17% less time does not bring a full route into a
+A first pass with 14% fewer violations than R13's, in 17% less time, does not bring a full route into a
 session: R13's later passes each took 1 h 9 min to 1 h 42 min and removed about a quarter of what was left.
 
 The fold adder: trials T7 to T9
