@@ -579,8 +579,9 @@ The tree as built in run R14 (release 1.0):
    * - item
      - value
    * - buffers
-     - ``BUFx12`` (root and inner levels) and ``BUFx8``, no dummy loads: 2,465 ``BUFx12`` and 600 ``BUFx8`` in
-       the final netlist, 3,099 tree cells in all besides the 403 clock gates
+     - ``BUFx12`` (root and inner levels) and ``BUFx8``, no dummy loads: 2,465 ``BUFx12`` and 600 ``BUFx8``
+       named by the tree builder in the final netlist; 3,099 clock drivers besides the 403 clock gates, the SRAMs'
+       buffers included (the global-route stage's count)
    * - clock wire
      - estimated on M5 (``set_wire_rc -clock -layer M5``, 19.3 ohm and 0.172 fF a micron in the platform's
        layer table), in place of the platform's default clock wire of 51.4 ohm and 0.145 fF a micron
@@ -601,7 +602,7 @@ The tree as built in run R14 (release 1.0):
    * - clock slew at TT (sign-off)
      - 33.6 ps at worst, against the limit of 60 ps
 
-These spans include the 5% OCV. The margins that the tree is held to are the specification's limits: clock slew at
+The Liberty spans include the 5% OCV. The margins that the tree is held to are the specification's limits: clock slew at
 most 60 ps at TT, and the port registers within 62.5 ps of the mean arrival in ``func``.
 
 Power grid
