@@ -256,3 +256,12 @@ These are on main after the ``v1.0`` tag and have not run through a flow.
 - The SLVT case leaves the do-not-touch cells out. On R14's final database it wrote a copy at 30.78% SLVT, which
   the SLVT check failed as it should; the read-path case also still works there (the check failed on the
   unclocked macro). The scan case was not rerun.
+
+What the next route can use
+---------------------------
+
+- The rail stacks' M6 pads. pdngen's generated vias give each stack a 0.054 um square pad on M6, which the wide
+  metal spacing makes close three M6 tracks (record R13). The technology LEF's default vias ``VIA56`` and ``VIA67``
+  (read for this record) have M6 shapes of 0.046 x 0.032 um and 0.054 x 0.032 um, no wider than an M6 wire, so a
+  stack built from them would close one track. ``add_pdn_connect -fixed_vias`` names such vias; not tried.
+- Pin access in the scan flop, which holds 35% of the M2 markers inside cells in R14's first pass.
