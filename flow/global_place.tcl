@@ -9,7 +9,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
-global_placement -timing_driven -routability_driven -density $place_density
+# CI_PLACEMENT=1 is CI's placement. CI's checks of the placed database are structural (floorplan,
+# scan and constraint targets, and the sign-off's early run, which judges no slack), so CI places
+# without the timing and routability drives, in its own build folder; every stage of the flow
+# places with both.
+if {[info exists ::env(CI_PLACEMENT)] && $::env(CI_PLACEMENT) eq "1"} {
+  puts "global_place: CI placement, without the timing and routability drives"
+  global_placement -density $place_density
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # The channel blockages steer global placement only. The detailed placer takes a partial
 # blockage for a full one, so they go once the cells have their places.

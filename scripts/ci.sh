@@ -26,8 +26,13 @@ step() {
 # The bench, mutants and coverage take one to four cores and the flow eight, so the two run at once.
 ( step function signoff run signoff/afe.toml --only lock,design,bench,mutants,coverage ) >build/ci/function.out 2>&1 &
 function_job=$!
+
+# CI places in a build folder of its own and without the timing and routability drives
+# (CI_PLACEMENT, in flow/global_place.tcl): its checks of the placed database judge no slack.
+export BUILD_DIR=build/ci-place CI_PLACEMENT=1
 step flow make flow-ci
 step early make early
+unset BUILD_DIR CI_PLACEMENT
 step reset-x make check-reset-x
 wait $function_job
 cat build/ci/function.out
