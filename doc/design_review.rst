@@ -206,13 +206,13 @@ constraints, not the RTL.
    * - F3
      - CI took about 36 minutes against an aim of 20.
      - low
-     - Open. The function checks already run beside the flow and take about 9 minutes. The long pole is the flow:
+     - Fixed. The function checks run beside the flow and take about 9 minutes. The long pole was the flow:
        synthesis about 6 minutes and the timing- and routability-driven global placement 24 to 30 minutes (a clean
        clone of ``830bfbd`` took 47 minutes in all, beside a full flow run on the same machine). CI now places in
        a build folder of its own without the timing and routability drives, since none of its checks of the placed
        database judges slack (the sign-off's early run judges constraints and taps only): on R15's database that
        global placement took 1 min 34 s at 8 threads, against 31 minutes with both drives (R14).
-     - CI dry run on the commit that made the change (see the table of runs)
+     - a dry run of CI on a clean clone of ``7b45d69``: 4 passed, 0 failed, 1,063 s, beside two flow runs
    * - F4
      - The placed design of R6 looked uniformly packed in the north band, which raised the question whether the
        placement density target of 0.62 packs the logic tighter than it needs.

@@ -81,8 +81,10 @@ Figures are from R14's sign-off unless the row says otherwise.
   adds 177 um2, which puts the floorplan check's starting utilization at 55.2%, outside its tolerance. Open.
 - Clocks: 15,547 of the 19,668 registers sit behind 403 clock gates, and the tree puts two or three levels of
   buffers below each gate. A plan for the gated branches has not been tried. In R14 the clock slew at TT is 33.6 ps at worst, and the port registers lie within 24.4 ps of the mean arrival at SS (limit 62.5 ps).
-- CI takes 42 to 63 minutes against an aim of 20. Synthesis and the timing- and routability-driven global
-  placement are the long pole.
+- CI took 42 to 63 minutes against an aim of 20, with the timing- and routability-driven global placement
+  (31 minutes) as the long pole. CI now places without those drives in a build folder of its own, since none
+  of its checks of the placed database judges slack; a dry run of CI on a clean clone of `7b45d69` took
+  18 minutes (1,063 s) beside two flow runs. The drives are exercised only by the full flow (`make signoff`).
 - The size is 1.7 times the plan's 50,000 instances at the smallest legal window.
 - R14 ran from a clean clone with no locked limits beside it, so the sign-off's lock check was not applied in that
   run (N/A); CI applies it on every landing.
@@ -113,7 +115,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, mutants and coverage; the flow through global placement, without its timing and routability drives, in `build/ci-place`, with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets); `signoff run --early` on the placed database; the four-state reset check |
 | `make synth floorplan pdn place` | the flow stages, one Tcl script each in `flow/`, databases in `build/afe/` |
 | `make cts groute droute finish eco gds` | the back-end stages; each runs again when the content of its script, settings or input database changes |
 | `make views` | the hand-off views in `build/afe/views/`: LEF abstract, netlists with and without physical cells, Liberty and SPEF for SS and FF, SDC for `func` and `shift`, and the GDS (see `doc/integration.rst`) |
