@@ -8,7 +8,10 @@ set corner_process {slow SS fast FF}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin_ps 5                   ;# the ECO stage repairs hold again on extracted parasitics
+# Hold is repaired with 10 ps in hand. Run R14 reached global route at +5.0 ps at FF with 5 ps, and the
+# sign-off on its routed database read -0.07 ps: routing and extraction took 5.1 ps. The ECO stage
+# repairs hold again on extracted parasitics, but only on a route that the router left clean.
+set hold_margin_ps 10
 
 # GLOBAL ROUTE
 # Capacity held back from global routing on each layer. Run R6 routed globally at 0.25 on every layer

@@ -29,8 +29,10 @@ stage_report groute_before_repair [list overflow $overflow]
 
 # REPAIR ON GLOBAL ROUTES
 # Slews are repaired with a margin, since extraction after routing put 25 pins, most of them scan enable
-# pins, up to 7 ps over the 320 ps limit at SS (run R10).
-repair_design -slew_margin 10 -verbose
+# pins, up to 7 ps over the 320 ps limit at SS (run R10). With 10% (288 ps) held here, run R14's
+# sign-off still read 313 ps at SS and 331 ps at FF on the loads of one BUFx10 with 77 of them
+# (14 pins over at FF): the routed wire is 15% slower than this estimate, so the margin is 20%.
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 set overflow [routed_overflow {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt}]
