@@ -75,8 +75,9 @@ if {![llength $violations] || $router_violations > 0} {
   remove_fillers
   set_layer_adjustments
   global_route -start_incremental
-  # Slews first, with the margin of the global-route stage: run R10's extracted route had 25 pins
-  # up to 7 ps over the limit, 23 of them scan enable pins.
+  # Slews first, with a margin of 10%: here the parasitics are extracted, as the sign-off's are, so
+  # the global-route stage's 20% for the estimate's error is not needed (run R10's extracted route had
+  # 25 pins up to 7 ps over the limit, 23 of them scan enable pins).
   repair_design -slew_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin_ps -verbose
   repair_hold 5
