@@ -44,6 +44,18 @@ set out [open $constraints w]
 puts $out "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $out "set_load 3.898"
 close $out
+# The fold stage's sums are mapped first, on their own. With the delay target, ABC's area recovery
+# turns their Kogge-Stone carry into a ripple of complex cells (25 in series on run R12's worst path,
+# 785 of its 1,204 ps), since its own delay model finds that they fit. The carry and sum logic in the
+# input cone of the folded operand, back to the operand registers, is mapped for delay alone; the
+# rest of the design keeps the delay target.
+select -set fold_d c:combine.fold_operand* %ci1:+\[D\] c:combine.fold_operand* %d
+select -set fold_cone @fold_d %ci*:-DFFHQNx1_ASAP7_75t_L:-ICGx1_ASAP7_75t_R t:\$_* %i
+select -set fold_carry w:*lcu* w:*alu* %u w:*macc* %u %ci1 @fold_cone %i
+set fold_cells [llength [split [string trim [tee -q -s result.string select -list @fold_carry t:\$_* %i]] \n]]
+if {$fold_cells < 1000} { error "synth: the fold stage's carry logic has only $fold_cells gates" }
+puts "synth: fold stage carry logic, $fold_cells gates"
+abc -script [file normalize flow/abc_fold.script] -constr $constraints {*}$liberty_args {*}$dont_use_args @fold_carry
 abc -D $clock_period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
