@@ -63,6 +63,13 @@ flow-ci: $(PLACED)
 	  echo "flow-ci: check_floorplan passed a database with two north pins swapped"; exit 1; \
 	fi
 	grep -q "^check_floorplan: FAIL rmw_data bit order" $(LOGS)/check_floorplan_swapped_pins.log
+	CHECK_FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb $(OPENROAD) -log $(LOGS)/floorplan_short_core.log \
+	  tests/cases/floorplan_short_core.tcl
+	if CHECK_DATABASE=$(PLACED) CHECK_FLOORPLAN=$(BUILD_DIR)/tests/floorplan_short_core.odb $(OPENROAD) \
+	    -log $(LOGS)/check_floorplan_short_core.log scripts/check_floorplan.tcl; then \
+	  echo "flow-ci: check_floorplan passed a floorplan whose core is a tenth lower"; exit 1; \
+	fi
+	grep -q "^check_floorplan: FAIL utilization of the frozen netlist" $(LOGS)/check_floorplan_short_core.log
 	@echo "flow-ci: PASS"
 
 clean-flow:

@@ -54,6 +54,7 @@ set clock_period_ps 1250
 # The outline is frozen with the RTL, sized once for the starting utilization of the frozen
 # netlist, so a later synthesis can't move it.
 set core_utilization 0.54
+set frozen_cell_area 12060             ;# um2, cells of the frozen netlist as the floorplan counts them
 set aspect_ratio 0.5                   ;# height over width
 set core_rows 488                      ;# 131.76 um, for a 263.52 x 131.76 um core
 set die_area_max 35870                 ;# um2

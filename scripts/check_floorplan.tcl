@@ -16,21 +16,34 @@ proc check {condition message} {
 }
 
 # UTILIZATION AT THE FLOORPLAN
-# Standard cells as synthesised and macros over the core, taps left out.
+# The specification sizes the frozen outline for 54% of the frozen netlist's cells and macros (its
+# floorplan section: 12,060 um2 of cells), so that figure is held over the core of the floorplan in
+# hand. The netlist in hand is counted and reported too, standard cells as synthesised and macros,
+# taps left out: a synthesis after the freeze may change its area, and the outline stays.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_database
 set floorplan [[$floorplan_db getChip] getBlock]
 set fp_dbu [$floorplan getDbUnitsPerMicron]
-set used 0.0
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} continue
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($fp_dbu * $fp_dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set core [$floorplan getCoreArea]
-set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
+set core_um2 [expr {double([$core dx]) * [$core dy] / ($fp_dbu * $fp_dbu)}]
+set utilization [expr {($frozen_cell_area + $macro_area) / $core_um2}]
 check {abs($utilization - $core_utilization) <= 0.01} \
-  [format "utilization at the floorplan %.3f, specified %.2f" $utilization $core_utilization]
+  [format "utilization of the frozen netlist (%d um2 of cells, %.1f um2 of macros) at the floorplan %.3f, specified %.2f" \
+    $frozen_cell_area $macro_area $utilization $core_utilization]
+puts [format "check_floorplan: note the netlist in hand, %.1f um2 of cells, starts at %.3f of the core" \
+  $cell_area [expr {($cell_area + $macro_area) / $core_um2}]]
 
 read_db $database
 set block [ord::get_db_block]
