@@ -234,8 +234,8 @@ the stage did not produce the figure.
 
    * - T8
      - frozen (``f006428``)
-     - trial: the fold stage's carry and sum mapped for delay (branch ``trial/fold-carry``); to global route at 6
-       threads beside R14
+     - trial: the fold stage's carry and sum mapped for delay (branch ``trial/fold-carry``, on main since the
+       floorplan check holds the frozen netlist's utilization); to global route at 6 threads beside R14
      - -17.9 (global route)
      - -0.12 (global route)
      - +3.6 (global route)
@@ -254,6 +254,31 @@ the stage did not produce the figure.
      - \-
      - 12,455
      - 88,742
+
+   * - R15
+     - frozen (``f006428``)
+     - ``RECORD=1 make signoff`` on main at ``7b119d1`` (the fixes of ``6da32a1``: scan restitch, supplies of the
+       tree's cells); one router pass; sign-off SIGNOFF_R15
+     - WNS_R15
+     - TNS_R15
+     - HOLD_R15
+     - 0
+     - 31,401 after the first pass (router)
+     - 12,049
+     - 84,420
+
+   * - T10
+     - frozen (``f006428``)
+     - trial: the rail stacks' M5 to M6 via narrowed, hold repaired with 10 ps and slews at global route with 20%
+       (branch ``next``); R15's synthesis and floorplan, from the grid to the router's first pass, at low priority
+       beside R15
+     - T10_WNS
+     - T10_TNS
+     - T10_HOLD
+     - 0
+     - T10_DRT
+     - 12,049
+     - 84,420
 
 Records:
 
@@ -281,6 +306,8 @@ Records:
   and T6 (synthesis without those masters).
 - ``r14_release.rst``: release 1.0 from a clean checkout, the third attempt at the route, the two faults of the
   flow that its sign-off found, and trials T7 to T9 on the fold adder's carry.
+- ``r15_flow_fixes.rst``: the two fixes of the flow through the sign-off, the clock gates' enables, and trial T10
+  (a narrower via in the rail stacks, and the hold and slew margins) to the router's first pass.
 
 RTL freeze
 ==========
