@@ -258,10 +258,11 @@ the stage did not produce the figure.
    * - R15
      - frozen (``f006428``)
      - ``RECORD=1 make signoff`` on main at ``7b119d1`` (the fixes of ``6da32a1``: scan restitch, supplies of the
-       tree's cells); one router pass; sign-off SIGNOFF_R15
-     - WNS_R15
-     - TNS_R15
-     - HOLD_R15
+       tree's cells); one router pass; sign-off ``SIGNOFF FAIL`` only on pending rows with nothing left under them
+       (removed), so routing, DRC and LVS are what stays open
+     - +13.2 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off)
      - 0
      - 31,401 after the first pass (router)
      - 12,049
@@ -270,13 +271,13 @@ the stage did not produce the figure.
    * - T10
      - frozen (``f006428``)
      - trial: the rail stacks' M5 to M6 via narrowed, hold repaired with 10 ps and slews at global route with 20%
-       (branch ``next``); R15's synthesis and floorplan, from the grid to the router's first pass, at low priority
-       beside R15
-     - T10_WNS
-     - T10_TNS
-     - T10_HOLD
+       (branch ``trial/narrow-stack-via``, on main since); R15's synthesis and floorplan, from the grid to 60% of the
+       router's first pass, where it was ended for memory beside R15's sign-off
+     - -8.6 (global route)
+     - -0.10 (global route)
+     - +10.0 (global route)
      - 0
-     - T10_DRT
+     - 13,478 at 60% of the first pass (R15: 13,371)
      - 12,049
      - 84,420
 
