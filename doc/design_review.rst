@@ -233,7 +233,8 @@ constraints, not the RTL.
      - The restitch reconnects only the input of the cell that drives the port's own net, and the tree stage
        stops if the source of any functional input changes while the chains are stitched.
      - the stage's own comparison, seen to keep 205,138 sources with the fix and to stop on the old code on R14's
-       placed database (record R14); the sign-off's equivalence and gate-level simulation once a flow runs
+       placed database (record R14); run R15, where the stage kept 205,138 sources, the sign-off's equivalence
+       proved all 19,668 registers and every gate-level run of the final netlist passed (record R15)
    * - F6
      - ``global_connect`` skips do-not-touch cells, and the tree's cells are marked so that repair leaves them,
        so the tree's 3,099 buffers had no supply nets (R14: 6,198 pins in the sign-off's grid check).
@@ -241,4 +242,5 @@ constraints, not the RTL.
      - The tree, final and ECO stages connect supplies with the marks lifted and stop if any supply pin is left
        on no net.
      - the stages' own count, seen to find 6,198 pins and then none on R14's final database, and one pin taken
-       off again (record R14); the sign-off's grid check once a flow runs
+       off again (record R14); run R15, where the sign-off's grid check found no supply pin on no net (record
+       R15)

@@ -19,6 +19,11 @@ the flow that R14's sign-off found bear on these views: the tree's 3,099 buffers
 netlists, and the scan restitch moved one functional input, so the final netlist differs from the RTL in 9
 registers (record R14).
 
+Run R15 (record R15) ran main's flow with both faults fixed and no other change. Its sign-off passes everything
+but routing, DRC and LVS, which stay open on the one-pass route: setup +13.2 ps and hold +1.1 ps, the final
+netlist equal to the RTL, every supply pin on its net, 72.07 mW on the sustained workload at TT and an IR drop of
+1.25% (VDD) and 1.48% (VSS). R15's views are not released; where this document gives a figure of R15, it says so.
+
 The views of R14 serve chip floorplanning, grid planning and early timing. They are not for tape-out. Every figure
 below is from R14 (its sign-off report and flow reports) unless another run is named.
 
@@ -461,10 +466,16 @@ database with that grid in place of its own (specification, power grid section) 
 R14 is routed on this grid, but its IR check did not run, so these are estimates on R10's cells and wires. The macros are counted at
 estimated powers, so the drop is an estimate as well.
 
+R15, routed on the same grid, read 8.78 mV (1.25%) on VDD at ``place14025`` (146.83, 44.01) um and 10.3 mV
+(1.48%) on VSS at the clock buffer of metadata bank 0 (105.62, 42.66) um, with the same sources, workload and
+macro powers.
+
 Power
 =====
 
-R14's sign-off could not run its power check (see Supplies). The sign-off power check of R10 took the activity of the testbench's sustained workload (one request, one RMW and
+R14's sign-off could not run its power check (see Supplies). R15's ran it on the same workload: 72.07 mW at TT
+(279.06 nJ over 3,872 ns), of which the macros 44.18 mW (estimated powers), the clock 7.05 mW and leakage
+1.74 mW. The sign-off power check of R10 took the activity of the testbench's sustained workload (one request, one RMW and
 one response per cycle, 3,872 ns) and computed power in ``func`` at TT on the routed netlist. The run used
 283.2 nJ:
 
