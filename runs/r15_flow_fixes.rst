@@ -1,6 +1,6 @@
-===========================================================================
-R15: the two fixes of the flow through the sign-off, and trial T10 (R16)
-===========================================================================
+=====================================================================
+R15: the two fixes of the flow through the sign-off, and trial T10
+=====================================================================
 
 R15 is ``RECORD=1 make signoff`` on main at ``7b119d1``, whose flow is that of ``6da32a1``: release 1.0's flow
 (record R14) with the two fixes that R14's sign-off called for. The scan restitch after the tree reconnects only
@@ -8,7 +8,7 @@ the pin nearest ``scan_out``, and the tree stage stops if any functional input c
 are connected with the tree's do-not-touch marks lifted, and the stage stops if a supply pin is left on no net.
 The own check on bad inputs leaves do-not-touch cells out of its SLVT case. Every other setting is R14's.
 
-Synthesis through global placement ran on 25 December from 09:51 to 10:31 from the same files, in the same build
+Synthesis through global placement ran earlier on 25 December, ending at 10:31, from the same files, in the same build
 folder; the ``make signoff`` of R15 found them current and ran from placement on. The locked limits were in place
 beside the checkout, so the sign-off's lock check ran. Stages ran at 8 threads and the detailed route at 12, as
 the scripts pin them; trial T10 (below) ran beside it at low priority.
