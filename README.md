@@ -76,8 +76,8 @@ Figures are from R15's sign-off unless the row says otherwise.
 - Hold at sign-off is +1.1 ps. Main repairs hold with 10 ps instead of 5 (T10: +10.0 ps at FF at global route).
 - CI took 42 to 63 minutes against an aim of 20, with the timing- and routability-driven global placement
   (31 minutes) as the long pole. CI now places without those drives in a build folder of its own, since none
-  of its checks of the placed database judges slack; a dry run of CI on a clean clone of `7b45d69` took
-  18 minutes (1,063 s) beside two flow runs. The drives are exercised only by the full flow (`make signoff`).
+  of its checks of the placed database judges slack. Dry runs of CI on clean clones took 18 minutes (1,063 s)
+  on `7b45d69` beside two flow runs, and 12 minutes (739 s) on `8d51c5c`. The drives are exercised only by the full flow (`make signoff`).
 - The size is 1.7 times the plan's 50,000 instances at the smallest legal window.
 
 ## Memory map
