@@ -137,7 +137,7 @@ measured). That is the plan for the gated branches that the
 next tree stage can try; it has not been tried.
 
 Trial T10: a narrower via in the rail stacks, and the hold and slew margins
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 T10 is branch ``trial/narrow-stack-via`` at ``9e26af2``, on R15's synthesis, floorplan and scan (the same files,
 copied), from the grid stage on, at 8 threads and at low priority beside R15. Its changes over R15:
