@@ -399,6 +399,8 @@ reset, and ASAP7 has no scan flop with one, so they stay off the chains.
 
 The RTL declares the scan ports and ties ``scan_out`` low until insertion. Clock gates are ``ICGx1_ASAP7_75t_R``
 cells behind ``afe_clock_gate``, with their test enable on ``scan_en``, so every gated flop is clocked in shift.
+Synthesis maps them onto the LVT twin ``ICGx1_ASAP7_75t_L``, whose setup time at SS is 13 to 17 ps shorter
+over the first five input slews of the Liberty table.
 
 Memories
 ========

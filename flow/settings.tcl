@@ -11,7 +11,8 @@ set flow_sdc flow/afe_flow.sdc
 
 # LIBRARIES
 # SS is the platform's WC corner. LVT is the base Vt and SLVT serves timing repair. RVT is read
-# only for the ICGx1_ASAP7_75t_R that the RTL instantiates and for the ports' driving cell.
+# only for the ICGx1_ASAP7_75t_R that the RTL instantiates (synthesis maps it onto its LVT twin)
+# and for the ports' driving cell.
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef

@@ -63,6 +63,16 @@ opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
+# CLOCK GATES
+# The RTL instantiates the RVT clock gate; the netlist takes its LVT twin, the Vt of the flops and of
+# the tree's buffers. The gate's setup time is part of every enable path, and those are the worst
+# paths at global route (run R15): 70.7 ps on the enable of address_table.entries[32].head_gate in
+# R15's final timing at SS. Liberty gives the LVT gate 41 to 54 ps at SS where the RVT one has 55 to
+# 68 ps, over the first five input slews of its table (13 to 17 ps less).
+chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
+select -assert-none t:ICGx1_ASAP7_75t_R
+select -assert-min 400 t:ICGx1_ASAP7_75t_L
+
 # CHECKS AND REPORTS
 tee -o $report_dir/synth_check.txt check -mapped
 set stat_args $liberty_args

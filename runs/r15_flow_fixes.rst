@@ -132,8 +132,19 @@ global-route database (a scratch script that walks each gate's output net throug
   table's entry gates drive nine. 65 gates drive 17 to 64 registers (325 buffers) and 82 drive more (1,234).
 
 A gate that drove its few registers itself, with the delay of the removed buffers put above it instead, would give
-its registers the same clock and its enable the delay of those buffers (the 168 ps less the gate's own delay; not
-measured). That is the plan for the gated branches that the
+its registers the same clock and its enable the delay of those buffers. That plan has not been tried.
+
+The worst enable at sign-off, read on R15's final database with its SPEF at SS (a scratch OpenSTA script with the
+flow's constraints; ``entries[32].head_gate``, +19.0 ps there):
+
+- The gate's clock arrives at 292.7 ps, on a branch of the tree of its own. The gate takes 24.1 ps and the two
+  ``BUFx12`` below it 50.7 ps, so its registers are clocked at 368.9 ps, about 60 ps before the ungated registers
+  of the same paths (428.6 and 437.9 ps).
+- The gate's setup time is 70.7 ps (``ICGx1_ASAP7_75t_R``). Liberty gives the LVT twin 13 to 17 ps less over the
+  first five input slews of its table. Synthesis now maps the gates onto the LVT twin (after R15; not yet run
+  through the flow). The yosys assertion that no RVT gate is left was seen to fail on a one-gate netlist.
+- The path starts with a hold buffer of 92.8 ps (``hold19477``, ``HB4xp67``) on the launching register's output,
+  ahead of logic that fans out to the enables: hold repair on one load of that net delays the setup path too. That is the plan for the gated branches that the
 next tree stage can try; it has not been tried.
 
 Trial T10: a narrower via in the rail stacks, and the hold and slew margins

@@ -23,8 +23,9 @@ R14) have missed; the best pass counts and the classes that limit them are under
 Main has changed since R15, and no full run has been made of it yet: CI places without the timing and routability
 drives in a build folder of its own; the rail stacks' M5 to M6 via is narrower; hold is repaired with 10 ps and
 slews at global route with 20% (trial T10 took these to the router's first pass); the fold stage's carry is mapped
-for delay (trial T8); and the floorplan check holds the frozen netlist's starting utilization, as the
-specification's limit states it.
+for delay (trial T8); the floorplan check holds the frozen netlist's starting utilization, as the
+specification's limit states it; and synthesis maps the clock gates onto their LVT twin, whose setup time is 13 to
+17 ps shorter on the enables that are the worst paths (record R15).
 
 ![routed layout of run R15](runs/r15_route.png)
 
