@@ -144,8 +144,7 @@ flow's constraints; ``entries[32].head_gate``, +19.0 ps there):
   first five input slews of its table. Synthesis now maps the gates onto the LVT twin (after R15; not yet run
   through the flow). The yosys assertion that no RVT gate is left was seen to fail on a one-gate netlist.
 - The path starts with a hold buffer of 92.8 ps (``hold19477``, ``HB4xp67``) on the launching register's output,
-  ahead of logic that fans out to the enables: hold repair on one load of that net delays the setup path too. That is the plan for the gated branches that the
-next tree stage can try; it has not been tried.
+  ahead of logic that fans out to the enables: hold repair on one load of that net delays the setup path too.
 
 Trial T10: a narrower via in the rail stacks, and the hold and slew margins
 ---------------------------------------------------------------------------
