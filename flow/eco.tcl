@@ -8,6 +8,13 @@ restrict_cells
 keep_tree
 set_layers
 
+# Clock gates are left free: their enable and test pins are data loads that slew and hold repair must be
+# able to buffer, and repair_design stops with RSZ-3006 at a kept load (run R17). Every ICG master is
+# barred, so repair can't resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+}
+
 set block [ord::get_db_block]
 
 # PARASITICS
