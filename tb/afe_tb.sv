@@ -1590,34 +1590,40 @@ module afe_tb;
     bank_latency_max = 24;
 
     // return credits, address table and ingress with responses held
-    rsp_hold_low = 1'b1;
-    rmws_before = count[COUNT_RMW];
-    accepted_before = count[COUNT_REQ];
     // A word whose RMW has returned leaves the table although its response waits, so the table fills with
-    // the words behind the 40 credits: 40 issued, 64 in the table and 8 in the ingress queue.
-    for (int i = 0; i < 160; i++)
-      send_queue.push_back(make_request(fresh_word(), 1'(chance(50)), 1'(chance(50)), random_operation(0), 2'd0));
-    cycles(400);
-    begin
-      int issued;
-      int accepted;
-      issued = count[COUNT_RMW] - rmws_before;
-      accepted = count[COUNT_REQ] - accepted_before;
-      $display("NOTE with rsp_ready low: %0d RMWs transferred, %0d requests accepted, %0d RMWs at the bank at most",
-               issued, accepted, max_bank_outstanding);
-      if (issued < 40)
-        fail($sformatf("only %0d RMWs issued with rsp_ready low, expected all 40 return credits used", issued));
-      if (accepted - issued != 72)
-        fail($sformatf("%0d requests accepted and %0d issued with 160 words sent, expected 72 between them (64 table entries and 8 queued)",
-                       accepted, issued));
-      if (credits != 0)
-        fail($sformatf("sender holds %0d credits with the address table full", credits));
+    // the words behind the 40 credits: 40 issued, 64 in the table and 8 in the ingress queue. The fill runs
+    // twice on fresh words, because an entry left valid by the first shows only as a short second fill.
+    for (int pass = 0; pass < 2; pass++) begin
+      int responses_before;
+      rsp_hold_low = 1'b1;
+      rmws_before = count[COUNT_RMW];
+      accepted_before = count[COUNT_REQ];
+      responses_before = count[COUNT_RSP];
+      for (int i = 0; i < 160; i++)
+        send_queue.push_back(make_request(fresh_word(), 1'(chance(50)), 1'(chance(50)), random_operation(0), 2'd0));
+      cycles(400);
+      begin
+        int issued;
+        int accepted;
+        issued = count[COUNT_RMW] - rmws_before;
+        accepted = count[COUNT_REQ] - accepted_before;
+        $display("NOTE fill %0d with rsp_ready low: %0d RMWs transferred, %0d requests accepted, %0d RMWs at the bank at most",
+                 pass, issued, accepted, max_bank_outstanding);
+        if (issued < 40)
+          fail($sformatf("fill %0d: only %0d RMWs issued with rsp_ready low, expected all 40 return credits used",
+                         pass, issued));
+        if (accepted - issued != 72)
+          fail($sformatf("fill %0d: %0d requests accepted and %0d issued with 160 words sent, expected 72 between them (64 table entries and 8 queued)",
+                         pass, accepted, issued));
+        if (credits != 0)
+          fail($sformatf("fill %0d: sender holds %0d credits with the address table full", pass, credits));
+      end
+      if (count[COUNT_RSP] != responses_before)
+        fail("responses transferred with rsp_ready low");
+      rsp_hold_low = 1'b0;
+      wait_sent();
+      drain();
     end
-    if (count[COUNT_RSP] != 0)
-      fail("responses transferred with rsp_ready low");
-    rsp_hold_low = 1'b0;
-    wait_sent();
-    drain();
 
     // window full with ordered ops on sixteen words, fresh words in between
     for (int i = 0; i < 160; i++) begin
