@@ -977,3 +977,39 @@ Runs are named by their testbench plusargs. The cases from the protocol model ar
   so that a credit pulse falls on one of the two normal edges, and in each of the 3 cycles around it. After the
   release the sender must get exactly 8 credits, and no request may be lost or accepted beyond the 8 ingress
   entries. In the model, a sender that counted such a pulse held 9 credits against 8 entries after the release.
+
+Mutants
+-------
+
+The sign-off's mutants check draws its mutants from the text of each expression, so the same ones come back from
+run to run. We answer a survivor with a test wherever the ports or registers can show it. For this reason the
+table fill of ``+test=full +seed=3`` (40 RMWs issued with ``rsp_ready`` low, 64 words in the table and 8 in the
+ingress queue) runs twice on fresh words: a free search that misses entries 56 to 63 leaves them valid after the
+first fill, and the second fill then takes 8 requests fewer.
+
+The survivors below change nothing that the ports show, or only what the interface leaves free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run catches it
+   * - operation bit 0 of group slot 114 inverted, and group slot 60 never marked outstanding
+     - Neither slot is ever issued. The issue takes the lowest free slot of its macro other than its current
+       candidate, and at most 42 slots are live (one for each of the 40 return credits and the groups in the
+       rebuild's read and select stages), so no slot above index 41 of a macro is used. The highest slot at
+       ``rmw_data`` in the 11 runs is 38 of macro 1.
+   * - test enable of the push data clock gate inverted
+     - The gate is then open in every cycle, as with ``scan_en`` high. The push register also loads in cycles
+       without a lookup, but only a push reads it, and the lookup cycle before a push loads it anyway. Otherwise it
+       reaches only the write data of a macro that is not writing.
+   * - free of table entry 46 tested against the link wait of entry 38 instead of its own
+     - An entry waits for its link only in the cycle after its read, when its window count is at least 1 and its
+       list is not empty, so its own term is already implied. The mutant can only delay the free of entry 46 by
+       one cycle after a read of entry 38. At the ports that moves the end of a table-full stall by one cycle, or
+       lets a request around the word's last return join its entry, both of which *Babusar-AFE interface* leaves
+       free (section Where requests meet). A probe of the table found the condition in none of the 11 runs.
+   * - in-flight flag of table entry 52 not cleared at allocation
+     - The flag is already clear at every allocation, because an entry is freed only with the flag clear and an
+       entry that is not valid is never picked or released.
