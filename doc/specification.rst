@@ -1006,10 +1006,11 @@ The survivors below change nothing that the ports show, or only what the interfa
        reaches only the write data of a macro that is not writing.
    * - free of table entry 46 tested against the link wait of entry 38 instead of its own
      - An entry waits for its link only in the cycle after its read, when its window count is at least 1 and its
-       list is not empty, so its own term is already implied. The mutant can only delay the free of entry 46 by
-       one cycle after a read of entry 38. At the ports that moves the end of a table-full stall by one cycle, or
-       lets a request around the word's last return join its entry, both of which *Babusar-AFE interface* leaves
-       free (section Where requests meet). A probe of the table found the condition in none of the 11 runs.
+       list is not empty, so its own term is already implied. In the cycle after a read of entry 38 the mutant
+       can only move by one cycle the free of entry 46, or of the entry freed in its place (one entry is freed per
+       cycle). At the ports that moves the end of a table-full stall by one cycle, or lets a request around the
+       word's last return join its entry, both of which *Babusar-AFE interface* leaves free (section Where
+       requests meet). A probe of the table found the condition in none of the 11 runs.
    * - in-flight flag of table entry 52 not cleared at allocation
      - The flag is already clear at every allocation, because an entry is freed only with the flag clear and an
        entry that is not valid is never picked or released.
