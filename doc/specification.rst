@@ -1014,3 +1014,10 @@ The survivors below change nothing that the ports show, or only what the interfa
    * - in-flight flag of table entry 52 not cleared at allocation
      - The flag is already clear at every allocation, because an entry is freed only with the flag clear and an
        entry that is not valid is never picked or released.
+
+Two differences between this plan and the bench or the RTL are open:
+
+* The table-entry timing sweep of ``+test=directed`` runs with the table nearly empty, not with 63 entries busy as
+  the test plan states.
+* With 63 entries valid, lookup can stall for one more cycle while the next free entry is picked, so the stall
+  condition in section Flow control and credits is not exact to the cycle. No run checks the stall's length.
