@@ -49,10 +49,12 @@ proc write_outputs {} {
   write_sdc -no_timestamp $build_dir/7_eco.sdc
 }
 
-# An ECO's routing runs the router again over the whole design, which on this design costs a good part
-# of a first pass (record R9), and the wires around any violation that the router left change again
-# when it is cleared. So timing is repaired here only on a route that the router left clean; otherwise
-# the final database goes on unchanged and the stage report says why.
+# An ECO's routing runs the router again over the whole design, which cost a good part of a first pass
+# while the router left thousands of violations (record R9), and the wires around any violation change
+# again when it is cleared. Timing is repaired here on a route that the router left with at most 100
+# violations (R17's route went from 97 to 6 in one pass of 4 min); otherwise the final database goes on
+# unchanged and the stage report says why.
+set eco_router_limit 100
 set handle [open $report_dir/finish.txt]
 set finish_report [read $handle]
 close $handle
@@ -60,7 +62,7 @@ if {![regexp -line {^router_violations\s+(\d+)$} $finish_report -> router_violat
   error "eco: the final stage's report has no router_violations line"
 }
 
-if {![llength $violations] || $router_violations > 0} {
+if {![llength $violations] || $router_violations > $eco_router_limit} {
   if {[llength $violations]} {
     puts "eco: [join $violations {, }] left unrepaired, since the router left $router_violations violations"
   } else {
