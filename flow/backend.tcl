@@ -30,13 +30,9 @@ set groute_hold_floor_ps -10
 set groute_tns_percent 10
 
 # DETAILED ROUTE
-# Last pass of the detailed router, counted from 0 (-droute_end_iter). A route that is stopped leaves no
-# database, so the limit is what lets `make signoff` from a clean checkout end inside one working
-# session. Record R13 (12 threads): pin access 7 min, passes of 1 h 6 min, 1 h 42 min and 1 h 9 min
-# leaving 35,582, 6,148 and 4,583 violations, each later pass taking about a quarter of what is left;
-# synthesis to global route about 2 h 40 min. With the final, ECO and view stages (about 40 min in
-# record R10) and the 1 h 25 min sign-off run, one pass ends in about 5 h 45 min and two in about
-# 7 h 30 min. The router stops by itself once a pass leaves none.
+# Last pass of the ECO stage's reroute, counted from 0 (-droute_end_iter). A route that is stopped leaves
+# no database, so every route has a fixed pass limit. The detailed-route stage sets its own, since without
+# the tree's non-default rules its passes take 15 to 25 minutes (record R17).
 set droute_end_iter 0
 
 # FILL AND EXTRACTION

@@ -1,9 +1,9 @@
 source flow/load.tcl
 source flow/backend.tcl
 
-# One pass of the router kept eight threads busy for 2 h 26 min in run R9 (18 h 37 min of CPU time), so
-# this stage alone runs at twelve, which leaves room on a machine of 15 cores. The count is fixed here,
-# since the router's result follows it.
+# This stage alone runs at twelve threads, which leaves room on a machine of 15 cores. The count is fixed
+# here, since the router's result follows it. At twelve, R17's route peaked at 46.0 GB of the machine's
+# 47 GB, so nothing else of that size can run beside it.
 set droute_threads 12
 set_thread_count $droute_threads
 
