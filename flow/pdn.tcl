@@ -29,7 +29,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # one-cut M3 pad, 0.04 um wide, closes three tracks. A stack's M6 pad is 0.054 um square, which the M6 wide-metal rule
 # keeps 0.072 um from any wire, so it takes three M6 tracks wherever it lies; in run R10 the rails
 # that lay on an M6 track had as many M6 markers as the others, so only fewer stacks help on M6.
-# That pad comes from the M5 to M6 via that pdngen generates (below, after pdngen).
+# That pad is a square M6 wire that pdngen adds to each stack (below, after pdngen).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -54,60 +54,11 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 
 
 pdngen
 
-# NARROW M5 TO M6 VIA IN THE STACKS
-# pdngen gives the stacks' M5 to M6 via an enclosure of 0.011 um on all four sides, so its M5 and
-# M6 shapes are both 0.046 x 0.054 um. Wider than 0.032 um, the M6 shape takes the wide-metal
-# spacing of 0.072 um, and so does the M5 shape against M5's 0.024 um width: run R14's router
-# left 3,701 M6 spacing markers against these pads after its first pass. The LEF's rule
-# (VIARULE M6_M5) asks an enclosure of 0.011 um along each layer's direction only. Here each such
-# via becomes one whose M6 shape is 0.070 x 0.032 um (M6 is horizontal) and whose M5 shape is
-# 0.024 x 0.084 um (M5 is vertical): each stays at its layer's width, so the normal spacing
-# applies, and each is long enough for its layer's minimum area (M6 0.0021875 um2, M5 0.002 um2;
-# the 0.054 x 0.032 um pad of the M6 to M7 via lies inside the new M6 shape). The cut is the same,
-# so the grid's resistance does not change. pdngen takes no via of the block as a fixed via
-# (PDN-1021), so the swap is made on its result.
-proc narrow_stack_vias {} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set narrow [odb::dbVia_create $block stack_via5_6]
-  foreach {layer w h} {M5 0.024 0.084 V5 0.024 0.032 M6 0.070 0.032} {
-    set x [expr {round($w * $dbu / 2)}]
-    set y [expr {round($h * $dbu / 2)}]
-    odb::dbBox_create $narrow [$tech findLayer $layer] [expr {-$x}] [expr {-$y}] $x $y
-  }
-  set swapped 0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      set wide {}
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        if {$via eq "NULL" || ![string match via5_6_* [$via getName]]} continue
-        set shapes {}
-        foreach via_box [$via getBoxes] {
-          lappend shapes [[$via_box getTechLayer] getName] [$via_box getDX] [$via_box getDY]
-        }
-        set expected [list M5 [expr {round(0.046 * $dbu)}] [expr {round(0.054 * $dbu)}] \
-          V5 [expr {round(0.024 * $dbu)}] [expr {round(0.032 * $dbu)}] \
-          M6 [expr {round(0.046 * $dbu)}] [expr {round(0.054 * $dbu)}]]
-        if {[lsort -stride 3 $shapes] ne [lsort -stride 3 $expected]} {
-          error "pdn: [$via getName] has shapes $shapes, not the one-cut stack via this stage replaces"
-        }
-        lappend wide $box
-      }
-      foreach box $wide {
-        lassign [$box getViaXY] x y
-        odb::dbSBox_create $swire $narrow $x $y [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        incr swapped
-      }
-    }
-  }
-  if {$swapped == 0} { error "pdn: no M5 to M6 via of the stacks found to narrow" }
-  puts "pdn: $swapped M5 to M6 vias of the stacks narrowed"
-}
-narrow_stack_vias
+# STACK PADS
+# pdngen puts a 0.054 um square M6 wire in every rail stack, so a narrower M5 to M6 via (trial T10) leaves
+# the pad's width and only sticks out of it: run R17's sign-off found 9,366 'M6 may not bend' markers
+# at those vias (R15: 46) and the router's M6 markers against the pads did not fall. The stacks keep
+# pdngen's vias.
 
 # CHECKS
 foreach net {VDD VSS} {
