@@ -24,6 +24,11 @@ but routing, DRC and LVS, which stay open on the one-pass route: setup +13.2 ps 
 netlist equal to the RTL, every supply pin on its net, 72.07 mW on the sustained workload at TT and an IR drop of
 1.25% (VDD) and 1.48% (VSS). R15's views are not released; where this document gives a figure of R15, it says so.
 
+Run R17 (record R17) routes the tree's root nets at the default rule and gives the router seven passes: its route
+ended with 5 violations, and its sign-off found LVS clean and 5 routing markers at the stacked macros. Setup is
++8.3 ps, but hold at FF is -1.4 ps on 2 endpoints and 26 pins exceed the slew limit at FF, because its ECO stage
+repaired nothing on a route with violations left. R17's views are not released either.
+
 The views of R14 serve chip floorplanning, grid planning and early timing. They are not for tape-out. Every figure
 below is from R14 (its sign-off report and flow reports) unless another run is named.
 

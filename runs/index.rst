@@ -281,6 +281,43 @@ the stage did not produce the figure.
      - 12,049
      - 84,420
 
+   * - R17
+     - frozen (``f006428``)
+     - ``RECORD=1 make signoff`` on main: synthesis to the tree at ``cb372e7``, the rest at ``98e5944`` (clock gates
+       free for repair at global route, the tree's non-default rules taken off for the router, passes 0 to 6), the
+       bench of ``518f3a4``; sign-off ``SIGNOFF FAIL`` on hold and slew at FF, with routing and DRC open
+     - +8.3 (sign-off)
+     - 0 (sign-off)
+     - -1.4 (sign-off)
+     - 0
+     - 5 after seven passes (router); 5 in the sign-off's routing check, LVS clean
+     - 12,226
+     - 85,426
+
+   * - T11
+     - frozen (``f006428``)
+     - trial: seven more masters barred for pin access (branch ``trial/pin-access-masters``); synthesis, and a
+       router probe without a tree at six threads
+     - \-
+     - \-
+     - \-
+     - 0 (probe)
+     - 26,788 after the probe's pass (R17's netlist: 27,908)
+     - 12,698
+     - 88,344
+
+   * - T12
+     - frozen (``f006428``)
+     - trial: the ECO stage's repairs on R17's final database with at most 100 router violations; repairs made,
+       the reroute ended for memory beside R17's sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,226
+     - 85,426
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -309,6 +346,9 @@ Records:
   flow that its sign-off found, and trials T7 to T9 on the fold adder's carry.
 - ``r15_flow_fixes.rst``: the two fixes of the flow through the sign-off, the clock gates' enables, and trial T10
   (a narrower via in the rail stacks, and the hold and slew margins) to the router's first pass.
+- ``r17_main_flow.rst``: main's flow end to end, the router without the tree's non-default rules (a route of
+  five violations in seven passes), where the M2 end-of-line and M6 markers lie, trials T11 and T12, and the
+  sign-off.
 
 RTL freeze
 ==========

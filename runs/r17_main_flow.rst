@@ -269,12 +269,97 @@ spacing markers, and the pass leaves only 4% fewer violations for 3.8% more cell
 stays off main until a run shows what it does to the later passes.
 
 The M6 markers did not fall with T10's narrower via: 4,360 in the probe of R17's netlist, 4,359 of them against VDD
-or VSS, against 3,653 in R15. The M6 shape of the M6 to M7 via (``via6_7``, 0.054 x 0.032 um) is unchanged, and
-4,105 of the probe's M6 markers are 0.054 um wide, the width of that shape; 253 are 0.070 um wide, the width of
-the narrowed via's M6 shape. In R15, 3,651 of the 3,664 were 0.054 um wide.
+or VSS, against 3,653 in R15. 4,105 of the probe's M6 markers are 0.054 um wide, the
+width of the square M6 wire that pdngen puts in each stack (below), and 253 are 0.070 um wide, the width of the
+narrowed via's M6 shape. In R15, 3,651 of the 3,664 were 0.054 um wide.
 
 The stacks do not sit on M6's tracks. M6 has a track every 64 nm from 16 nm, and the rails, 270 nm apart, fall at
 every offset from them: of the grid's 19,862 M6 to M7 vias in R17's grid database, 636 sit on a track and the rest
 spread evenly from 2 to 32 nm off the nearest one (scratch script). An M6 shape 32 nm high that is off its track
 closes the tracks on both sides. A grid whose rail stacks end on M5 straps, with M6 reached only where straps
 cross, would leave M6 without these pads; it needs the sign-off's IR check before a route is tried on it.
+
+The final stages
+----------------
+
+The final stage read setup +8.3 ps and hold -1.8 ps at FF on the flow's extraction, with slews over the limit.
+The ECO stage then repaired nothing: it repaired only on a route that the router left clean, a rule made when a
+route left tens of thousands of violations. Its report::
+
+    eco: hold at fast, slew left unrepaired, since the router left 5 violations
+
+The stage now repairs on a route with at most 100 router violations. Trial T12 ran that stage on R17's final
+database at four threads beside R17's sign-off: it placed 3 slew buffers and 137 hold buffers (183 endpoints
+under the 10 ps margin) and sent 278 nets to the router, whose pass went over the whole die (10% after
+2 min 8 s). The kernel ended it for memory at 26 GB during the sign-off, so what its reroute leaves is not
+measured.
+
+The sign-off
+------------
+
+``make signoff`` ended at 21:48, SIGNOFF FAIL: "22 passed; failed: lvs, slack, electrical; open: routing, drc".
+The LVS failure is only the pending row for shorts, which now has nothing under it. The own checks all passed.
+The lock check did not run, since the worktree had no locked limits beside it; the same checkout passes it in
+CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R15
+     - R17
+   * - routing
+     - 19,902 markers, 2,220 shorts
+     - 5 markers (M4 spacing at the stacked macros), 0 shorts, 0 opens
+   * - LVS
+     - 1,511 shorts
+     - 0 shorts, 0 of 93,815 nets open
+   * - DRC (76 of 378 windows)
+     - 14 of 17 rule items fail
+     - only M6.AUX.3 fails: 9,366 'M6 may not bend'
+   * - setup at SS
+     - +13.2 ps
+     - +8.3 ps (``combine.entry_sequence[11]`` to ``combine.lane_key[9]``)
+   * - hold at FF
+     - +1.1 ps
+     - -1.4 ps, 2 of 40,915 endpoints (``return_path.return_data[22]`` to ``return_path.queue_entry[2614]``)
+   * - slew
+     - none over
+     - 26 pins over at FF, worst 0.3267 ns (``_122483_/A2``), none at SS or TT
+   * - clock slew at TT
+     - 32.2 ps
+     - 45.8 ps, 0 of 19,668 pins over 60 ps
+   * - port skew at SS
+     - 21.7 ps
+     - 31.6 ps (limit 62.5 ps)
+   * - IR drop
+     - VDD 1.25%, VSS 1.48%
+     - VDD 1.07%, VSS 1.56%
+   * - power at TT
+     - 72.07 mW
+     - 72.34 mW
+   * - equivalence
+     - 19,668 of 19,668 registers
+     - 19,668 of 19,668 registers, 1,208 of 1,208 macro inputs
+   * - mutants
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+
+Every M6.AUX.3 marker lies at a narrowed M5 to M6 via of a rail stack (9,400 of them). pdngen puts a 0.054 um
+square M6 wire in each stack (19,862 in both grids, read from the grid databases), and the narrowed via's M6 shape,
+0.070 x 0.032 um, sticks out of that square on both sides, so each stack's M6 outline bends. R15's grid, with
+pdngen's own via inside the square, had 46 such markers. Main keeps pdngen's via again. The router's M6 markers are as
+wide as that square (0.054 um), so a narrower pad needs the square wire replaced as well, which has not been
+tried.
+
+The clock slew and the port skew rose. R17 routes the tree's root nets at the default spacing, among its other
+changes, and both stay inside their limits.
+
+Open after R17
+--------------
+
+- Hold at FF (-1.4 ps) and slew at FF (26 pins): the ECO stage's repair on a near-clean route, not yet run
+  through. Its reroute is a pass over the whole die (T12), so it needs the machine's memory to itself.
+- Routing: the 5 M4 markers at the stacked macros, fixed by a gap between them in the floorplan.
+- DRC: M6.AUX.3 on the narrowed vias, gone from main's grid, to be confirmed by a run.
+- Memory: the route peaked at 46.0 GB of 47 GB.
