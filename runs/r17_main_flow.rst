@@ -1,17 +1,17 @@
-==========================================================================
-R17: main's flow end to end, the router without the tree's rules, and T11
-==========================================================================
+=================================================================================
+R17: main's flow end to end, the router without the tree's rules, T11 and T12
+=================================================================================
 
 R17 is ``RECORD=1 make signoff`` on main, in a clean worktree with an empty build folder. It was not one
 continuous run. Synthesis through the grid ran at ``cb372e7`` on 25 December from 16:23 to 16:32, and global
-placement, placement and the clock tree at the same commit from 16:59, after a stop. The first global route stopped with an error (below), and
-the stages from global route on ran at ``98e5944``, which changes only the global-route, detailed-route and ECO
-scripts. The sign-off's bench is that of ``518f3a4`` (the bench and specification changes below). Stages ran at
-8 threads and the detailed route at 12, as the scripts pin them.
+placement, placement and the clock tree at the same commit from 16:59, after a stop. The first global route stopped
+with an error (below), and the stages from global route on ran at ``98e5944``, which changes only the global-route,
+detailed-route and ECO scripts. The sign-off's bench is that of ``518f3a4`` (the bench and specification changes
+below). Stages ran at 8 threads and the detailed route at 12, as the scripts pin them.
 
 R17 is the first full run of trials T8 (the fold stage mapped for delay) and T10 (the narrower M5 to M6 via in the
-rail stacks, hold repaired with 10 ps, slews at global route with 20%), of the LVT clock gates and of the
-floorplan check that holds the frozen netlist's utilization.
+rail stacks, hold repaired with 10 ps, slews at global route with 20%), of the LVT clock gates and of the floorplan
+check that holds the frozen netlist's utilization.
 
 Stages
 ------
@@ -70,11 +70,11 @@ must. The tree stage keeps the mark, as before.
 The router's speed: the tree's non-default rules
 -------------------------------------------------
 
-The tree builder gives its root nets a double-spacing rule each: R15's global route holds 825 nets on 405 such
-rules (``CTS_NDR_0`` to ``CTS_NDR_405``). Two probes ran the router's first pass at six threads (scratch scripts,
-nothing written back). The first took R17's netlist from the grid through a placement without timing drive,
-buffering and legalisation only, with the clock nets left unrouted; the second took R15's global-route database
-with every non-default rule taken off.
+The tree builder gives its root nets a double-spacing rule each: R15's global route holds 825 nets on 406 such rules
+(``CTS_NDR_0`` to ``CTS_NDR_405``). Two probes ran the router's first pass at six threads (scratch scripts, nothing
+written back). The first took R17's netlist from the grid through a placement without timing drive, buffering and
+legalisation only, with the clock nets left unrouted; the second took R15's global-route database with every
+non-default rule taken off.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +108,13 @@ with every non-default rule taken off.
      - 5,102
      - 27,908
 
-Without the rules the pass needs a quarter of the CPU time and leaves 15% fewer violations. The gap grows along
-the pass: up to 30%, R15's stage took 1.8 times the probe's thread time, and from there to the end 4 times. The sign-off already holds nets with a non-default rule to the LEF's spacing ("nets with a
-non-default rule were held to the LEF's spacing, not to that rule's", R15's routing check), so the detailed-route
-stage now takes the rules off before it routes. Global route still plans the root nets with the wider spacing.
-At this speed a pass takes about 20 minutes at twelve threads, so the stage runs passes 0 to 6 of the router's
-schedule instead of one. The ECO stage's reroute keeps the single pass of ``droute_end_iter`` in
-``flow/backend.tcl``.
+Without the rules the pass needs a quarter of the CPU time and leaves 15% fewer violations. The gap grows along the
+pass: up to 30%, R15's stage took 1.8 times the probe's thread time, and from there to the end 4 times. The sign-off
+already holds nets with a non-default rule to the LEF's spacing ("nets with a non-default rule were held to the
+LEF's spacing, not to that rule's", R15's routing check), so the detailed-route stage now takes the rules off before
+it routes. Global route still plans the root nets with the wider spacing. At this speed a pass takes about 20
+minutes at twelve threads, so the stage runs passes 0 to 6 of the router's schedule instead of one. The ECO stage's
+reroute keeps the single pass of ``droute_end_iter`` in ``flow/backend.tcl``.
 
 The route
 ---------
@@ -157,17 +157,17 @@ R17's detailed route ran with the rules taken off (826 nets) and passes 0 to 6, 
      - 58 s
      -
 
-The five that are left are M4 spacing where two macros are stacked without a gap: four payload pairs and the
-group store. Each upper macro has its read-data bit 0 pin 48 to 72 nm above its lower edge (``rd_out[0]`` in the
-macro's LEF), and the wire into it breaks M4's spacing to the lower macro, whose obstruction covers its whole outline (a
+The five that are left are M4 spacing where two macros are stacked without a gap: four payload pairs and the group
+store. Each upper macro has its read-data bit 0 pin 48 to 72 nm above its lower edge (``rd_out[0]`` in the macro's
+LEF), and the wire into it breaks M4's spacing to the lower macro, whose obstruction covers its whole outline (a
 marker 48 nm high from the lower macro's top edge), for example::
 
     violation type: Metal Spacing
     	srcs: inst:sequence_queue.banks\[1\].payload.lower_high net:sequence_queue.banks\[1\].payload.lower_data\[0\]
     	bbox = (139.2660, 22.7040) - (139.2900, 22.7520) on Layer M4
 
-A gap between the stacked macros would give that wire its spacing. It moves the macros, so it waits for a run
-from the floorplan.
+A gap between the stacked macros would give that wire its spacing. It moves the macros, so it waits for a run from
+the floorplan.
 
 The pass that ended at 6 violations peaked at 46.0 GB of the machine's 47 GB. A run at twelve threads beside any
 other job of that size would be stopped for memory.
@@ -176,9 +176,9 @@ Where R15's M2 end-of-line markers lie
 --------------------------------------
 
 R15's pass file has 7,578 M2 end-of-line keep-out markers. Read against R15's routed database (scratch script),
-7,203 lie inside one cell, 222 between cells and 153 across the edge of two cells. Inside a cell they lie mostly
-two to four sites (0.11 to 0.22 um) from its nearer edge, so they come from the cell's own pins and not from its
-neighbours: padding would not move them. By master:
+7,203 lie inside one cell, 222 between cells and 153 across the edge of two cells. Inside a cell they lie mostly two
+to four sites (0.11 to 0.22 um) from its nearer edge, so they come from the access to the cell's own pins rather
+than from its neighbours, and padding would not move them. By master:
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +235,9 @@ Trial T11: seven more masters barred
 
 T11 (worktree only, not on main) bars ``OA22x2``, ``OA211x2``, ``OR3x*``, ``AO21x*``, ``AO33x2``, ``AND5x*``
 and ``OR5x*`` beside the five of trial T6, every master with more than 150 markers per 1,000 cells, the clock gate
-aside. Synthesis gives 88,344 cells (+2,918, +3.4%) and 12,927 um2 as the floorplan counts
-them (T8's netlist: 12,455 um2), which starts at 56.5% in the frozen outline against 55.2%. The same probe as
-R17's netlist above (no tree, no timing repair, six threads):
+aside. Synthesis gives 88,344 cells (+2,918, +3.4%) and 12,927 um2 as the floorplan counts them (T8's netlist:
+12,455 um2), which starts at 56.5% in the frozen outline against 55.2%. The same probe as R17's netlist above (no
+tree, no timing repair, six threads):
 
 .. list-table::
    :header-rows: 1
@@ -265,42 +265,40 @@ R17's netlist above (no tree, no timing repair, six threads):
      - 4,160
 
 T11 halves M2's end-of-line keep-outs, the class that stayed longest in R13's later passes, but doubles M1's
-spacing markers, and the pass leaves only 4% fewer violations for 3.8% more cell area in a frozen outline. It
-stays off main until a run shows what it does to the later passes.
+spacing markers, and the pass leaves only 4% fewer violations for 3.8% more cell area in a frozen outline. It stays
+off main until a run shows what it does to the later passes.
 
 The M6 markers did not fall with T10's narrower via: 4,360 in the probe of R17's netlist, 4,359 of them against VDD
-or VSS, against 3,653 in R15. 4,105 of the probe's M6 markers are 0.054 um wide, the
-width of the square M6 wire that pdngen puts in each stack (below), and 253 are 0.070 um wide, the width of the
-narrowed via's M6 shape. In R15, 3,651 of the 3,664 were 0.054 um wide.
+or VSS, against 3,653 in R15. 4,105 of the probe's M6 markers are 0.054 um wide, the width of the square M6 wire
+that pdngen puts in each stack (below), and 253 are 0.070 um wide, the width of the narrowed via's M6 shape. In R15,
+3,651 of the 3,664 were 0.054 um wide.
 
 The stacks do not sit on M6's tracks. M6 has a track every 64 nm from 16 nm, and the rails, 270 nm apart, fall at
 every offset from them: of the grid's 19,862 M6 to M7 vias in R17's grid database, 636 sit on a track and the rest
 spread evenly from 2 to 32 nm off the nearest one (scratch script). An M6 shape 32 nm high that is off its track
-closes the tracks on both sides. A grid whose rail stacks end on M5 straps, with M6 reached only where straps
-cross, would leave M6 without these pads; it needs the sign-off's IR check before a route is tried on it.
+closes the tracks on both sides. A grid whose rail stacks end on M5 straps, with M6 reached only where straps cross,
+would leave M6 without these pads; it needs the sign-off's IR check before a route is tried on it.
 
 The final stages
 ----------------
 
-The final stage read setup +8.3 ps and hold -1.8 ps at FF on the flow's extraction, with slews over the limit.
-The ECO stage then repaired nothing: it repaired only on a route that the router left clean, a rule made when a
+The final stage read setup +8.3 ps and hold -1.8 ps at FF on the flow's extraction, with slews over the limit. The
+ECO stage then repaired nothing: it repaired only on a route that the router left clean, a rule made when a
 route left tens of thousands of violations. Its report::
 
     eco: hold at fast, slew left unrepaired, since the router left 5 violations
 
 The stage now repairs on a route with at most 100 router violations. Trial T12 ran that stage on R17's final
-database at four threads beside R17's sign-off: it placed 3 slew buffers and 137 hold buffers (183 endpoints
-under the 10 ps margin) and sent 278 nets to the router, whose pass went over the whole die (10% after
-2 min 8 s). The kernel ended it for memory at 26 GB during the sign-off, so what its reroute leaves is not
-measured.
+database at four threads beside R17's sign-off: it placed 3 slew buffers and 137 hold buffers (183 endpoints under
+the 10 ps margin) and sent 278 nets to the router, whose pass went over the whole die (10% after 2 min 8 s). The
+kernel ended it for memory at 26 GB during the sign-off, so what its reroute leaves is not measured.
 
 The sign-off
 ------------
 
-``make signoff`` ended at 21:48, SIGNOFF FAIL: "22 passed; failed: lvs, slack, electrical; open: routing, drc".
-The LVS failure is only the pending row for shorts, which now has nothing under it. The own checks all passed.
-The lock check did not run, since the worktree had no locked limits beside it; the same checkout passes it in
-CI.
+``make signoff`` ended at 21:48, SIGNOFF FAIL: "22 passed; failed: lvs, slack, electrical; open: routing, drc". The
+LVS failure is only the pending row for shorts, which now has nothing under it. The own checks all passed. The lock
+check did not run, since the worktree had no locked limits beside it; the same checkout passes it in CI.
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +343,11 @@ CI.
      - 26 of 30, 18 of 20
      - 26 of 30, 19 of 20
 
-Every M6.AUX.3 marker lies at a narrowed M5 to M6 via of a rail stack (9,400 of them). pdngen puts a 0.054 um
-square M6 wire in each stack (19,862 in both grids, read from the grid databases), and the narrowed via's M6 shape,
-0.070 x 0.032 um, sticks out of that square on both sides, so each stack's M6 outline bends. R15's grid, with
-pdngen's own via inside the square, had 46 such markers. Main keeps pdngen's via again. The router's M6 markers are as
-wide as that square (0.054 um), so a narrower pad needs the square wire replaced as well, which has not been
-tried.
+Every M6.AUX.3 marker lies at a narrowed M5 to M6 via of a rail stack (9,400 of them). pdngen puts a 0.054 um square
+M6 wire in each stack (19,862 in both grids, read from the grid databases), and the narrowed via's M6 shape, 0.070 x
+0.032 um, sticks out of that square on both sides, so each stack's M6 outline bends. R15's grid, with pdngen's own
+via inside the square, had 46 such markers. Main keeps pdngen's via again. The router's M6 markers are as wide as
+that square (0.054 um), so a narrower pad needs the square wire replaced as well, which has not been tried.
 
 The clock slew and the port skew rose. R17 routes the tree's root nets at the default spacing, among its other
 changes, and both stay inside their limits.
