@@ -97,6 +97,9 @@ set y0 $core_margin_y
 set store_channel 15.0
 set bank_channel 10.0
 set metadata_channel 12.0
+# A macro stacked on another keeps a gap of four M4 pitches, so its pins stay on their tracks. Abutted,
+# the wire into the upper macro's lowest pin broke M4's spacing to the lower macro (five markers in R17).
+set stack_gap 0.192
 proc place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -109,7 +112,8 @@ proc height_of {inst} { return [um [[$inst getMaster] getHeight]] }
 # group store against the west edge from the south, pins east
 set y $y0
 foreach inst $group_store {
-  lassign [place $inst $x0 $y MY] store_east y
+  lassign [place $inst $x0 $y MY] store_east top
+  set y [expr {$top + $stack_gap}]
 }
 
 # payload bank 0, its metadata bank pins east; metadata bank 1 pins west, then payload bank 1
@@ -129,7 +133,8 @@ foreach bank [list $bank_west $bank_east] {
   foreach pair [dict get $bank_layouts $bank] {
     lassign $pair lower upper
     lassign [place $lower $column_west $y MY] channel_west
-    lassign [place $upper $column_east $y R0] x y
+    lassign [place $upper $column_east $y R0] x top
+    set y [expr {$top + $stack_gap}]
   }
   lappend channels [list $channel_west $column_east]
   if {$bank eq $bank_west} {
@@ -143,7 +148,7 @@ foreach bank [list $bank_west $bank_east] {
 foreach inst [concat $group_store $payload $metadata] {
   odb::dbBox_create $inst [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
 }
-set bank_top [expr {$y0 + 2 * [height_of [lindex $payload 0]]}]
+set bank_top [expr {$y0 + 2 * [height_of [lindex $payload 0]] + $stack_gap}]
 foreach channel $channels {
   lassign $channel west east
   set blockage [odb::dbBlockage_create $block [dbu $west] [dbu $y0] [dbu $east] [dbu $bank_top]]
