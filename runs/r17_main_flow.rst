@@ -357,6 +357,7 @@ Open after R17
 
 - Hold at FF (-1.4 ps) and slew at FF (26 pins): the ECO stage's repair on a near-clean route, not yet run
   through. Its reroute is a pass over the whole die (T12), so it needs the machine's memory to itself.
-- Routing: the 5 M4 markers at the stacked macros, fixed by a gap between them in the floorplan.
+- Routing: the 5 M4 markers at the stacked macros. Main's floorplan now leaves 0.192 um (four M4 pitches)
+  between stacked macros, which keeps their pins on their tracks; not yet routed.
 - DRC: M6.AUX.3 on the narrowed vias, gone from main's grid, to be confirmed by a run.
 - Memory: the route peaked at 46.0 GB of 47 GB.

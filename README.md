@@ -15,10 +15,10 @@ markers and LVS is clean (0 shorts, 0 opens). Equivalence, gate-level simulation
 final netlist, the grid, power, IR drop, clocks and setup (+8.3 ps) pass. Hold at FF (-1.4 ps on 2 endpoints),
 slew at FF (26 pins) and one DRC rule fail; each is listed under `signoff/pending` and under Open items.
 
-Main has changed since R17 in two places, neither run yet: the ECO stage now repairs timing on a route that the
-router left with at most 100 violations (R17's stage left hold and slew alone because of the 5), and the grid
+Main has changed since R17 in three places, none run through yet. The ECO stage now repairs timing on a route
+that the router left with at most 100 violations (R17's stage left hold and slew alone because of the 5). The grid
 keeps pdngen's M5 to M6 via in the rail stacks again, since the narrower via of trial T10 caused R17's DRC
-failure.
+failure. Stacked macros now keep a gap of 0.192 um, for the 5 routing markers.
 
 ![routed layout of run R17](runs/r17_route.png)
 
@@ -54,8 +54,8 @@ Figures are from R17's sign-off unless the row says otherwise.
   buffers, and 278 nets sent back to the router, whose pass over the whole die was ended for memory beside the
   sign-off. A full run has not been made with it.
 - Routing: 5 M4 spacing markers where two macros are stacked without a gap. The wire into the upper macro's
-  read-data bit 0, whose pin lies 48 nm above the macro's lower edge, is too close to the lower macro. A gap
-  between the stacked macros needs a run from the floorplan.
+  read-data bit 0, whose pin lies 48 nm above the macro's lower edge, is too close to the lower macro. Main's
+  floorplan now leaves four M4 pitches (0.192 um) between stacked macros; it has been placed, not routed.
 - DRC: M6.AUX.3 ('M6 may not bend', 9,366 markers in R17) lies at the narrowed M5 to M6 vias of trial T10. Their
   M6 shape sticks out of the square M6 wire that pdngen puts in every stack. Main keeps pdngen's via again (R15
   had 46 such markers on an unfinished route).
