@@ -30,10 +30,12 @@ set groute_hold_floor_ps -10
 set groute_tns_percent 10
 
 # DETAILED ROUTE
-# Last pass of the ECO stage's reroute, counted from 0 (-droute_end_iter). A route that is stopped leaves
-# no database, so every route has a fixed pass limit. The detailed-route stage sets its own, since without
-# the tree's non-default rules its passes take 15 to 25 minutes (record R17).
-set droute_end_iter 0
+# Last pass of a route, counted from 0 (-droute_end_iter). A route that is stopped leaves no database, so
+# every route has a fixed pass limit. Without the tree's non-default rules a full pass takes 15 to 25
+# minutes at twelve threads (record R17), and the router stops at the first pass that leaves no
+# violation, so the ECO's reroute of a few hundred nets gets the same limit as the first route. With one
+# pass only, whatever the ECO's reroute left would have gone to the sign-off.
+set droute_end_iter 6
 
 # FILL AND EXTRACTION
 # Filler follows the implant of its neighbours, so every Vt in the design needs its own.

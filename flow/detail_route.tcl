@@ -28,9 +28,6 @@ foreach net [[ord::get_db_block] getNets] {
 puts "droute: non-default rule taken off $ruled nets"
 
 # DETAILED ROUTE
-# At that speed a pass takes about 15 to 25 minutes at twelve threads, so the route gets passes 0 to 6 of
-# the router's schedule in place of the one pass of the global limit, which the ECO stage's reroute keeps.
-set droute_end_iter 6
 # Every pass writes its markers, so that a route stopped before its end still shows which classes and
 # places each pass left (R11 to R13 were stopped with only the router's tables).
 set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt \
