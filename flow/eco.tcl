@@ -41,6 +41,21 @@ foreach corner $corners {
 # Slews over the Liberty limit at either corner, on the same parasitics.
 if {[sta::max_slew_check_slack] < 0} { lappend violations "slew" }
 
+# Pins of every signal net, to find the nets that repair connected anew.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 proc write_outputs {} {
   global build_dir
   write_db $build_dir/7_eco.odb
@@ -74,11 +89,12 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
 } else {
   puts "eco: repairing [join $violations {, }]"
 
-  # PLACEMENT BEFORE
+  # PLACEMENT AND CONNECTIONS BEFORE
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before [net_pins]
 
   # REPAIR
   remove_fillers
@@ -88,7 +104,9 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   # the global-route stage's 20% for the estimate's error is not needed (run R10's extracted route had
   # 25 pins up to 7 ps over the limit, 23 of them scan enable pins).
   repair_design -slew_margin 10 -verbose
-  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  # Rebuffering builds each net's tree from its global route, and on the routed database setup repair
+  # stopped with RSZ-0074 ("found route to 1 pins, expected 8", run R18). Setup is repaired without it.
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering -verbose
   repair_hold 5
 
   # Unchanged cells are locked, so that only new and resized cells move in legalisation.
@@ -105,6 +123,9 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   check_placement -verbose
 
   # WIRES OF TOUCHED NETS
+  # A net is routed again when one of its cells is new, resized or moved, and also when its pins changed
+  # with no cell of its own changing, as after a pin swap, a clone taking some of its loads or a removed
+  # buffer joining two nets.
   set touched {}
   set changed 0
   foreach inst [$block getInsts] {
@@ -118,6 +139,13 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
       dict set touched [$net getName] $net
     }
   }
+  set reconnected 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    if {![dict exists $touched $name]} { incr reconnected }
+    dict set touched $name [$block findNet $name]
+  }
+  puts "eco: $reconnected nets with changed pins and no changed cell"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
