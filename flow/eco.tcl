@@ -70,6 +70,7 @@ proc write_outputs {} {
 # violations (R17's route went from 97 to 6 in one pass of 4 min); otherwise the final database goes on
 # unchanged and the stage report says why.
 set eco_router_limit 100
+set eco_setup_margin_ps 5
 set handle [open $report_dir/finish.txt]
 set finish_report [read $handle]
 close $handle
@@ -104,9 +105,10 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   # the global-route stage's 20% for the estimate's error is not needed (run R10's extracted route had
   # 25 pins up to 7 ps over the limit, 23 of them scan enable pins).
   repair_design -slew_margin 10 -verbose
-  # Rebuffering builds each net's tree from its global route, and on the routed database setup repair
-  # stopped with RSZ-0074 ("found route to 1 pins, expected 8", run R18). Setup is repaired without it.
-  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering -verbose
+  # Setup is repaired by sizing and Vt swap only. The other moves build a net's tree from its global
+  # route, and on the routed database they stopped with RSZ-0074 ("found route to 1 pins, expected 8",
+  # run R18, with and without rebuffering). The 5 ps are for the reroute of the resized cells' nets.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,vt_swap" -verbose
   repair_hold 5
 
   # Unchanged cells are locked, so that only new and resized cells move in legalisation.
