@@ -30,6 +30,7 @@ foreach corner $corners {
   if {![file exists $spef]} { error "eco: no parasitics for $corner" }
   puts "eco: $corner corner reads $spef"
   read_spef -corner $corner $spef
+  dict set spef_in $corner $spef
 }
 stage_report eco_before
 
@@ -40,6 +41,28 @@ foreach corner $corners {
 }
 # Slews over the Liberty limit at either corner, on the same parasitics.
 if {[sta::max_slew_check_slack] < 0} { lappend violations "slew" }
+
+# A cell and its other Vt flavours have the same size, pins and obstructions in the platform's LEFs
+# (only the implant layers differ), so a Vt swap in place changes no wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
+  return $name
+}
+
+# Setup is repaired by Vt swap alone, which needs no routing. Repair reads the swapped cells' nets
+# without wires (EST-0027), so every round reads the extracted parasitics again before it is judged.
+# Sizing in place of it met setup on paper in run R18 and missed by 31.6 ps after the reroute, where an
+# upsized buffer loaded a 90 um wire.
+proc swap_vt_for_setup {spef_files} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set slack [sta::worst_slack -scene slow -max]
+    if {$slack >= 0} break
+    puts "eco: Vt swap round $round from setup [time_ps $slack] ps"
+    repair_timing -setup -setup_margin $::eco_setup_margin_ps -sequence vt_swap -verbose
+    dict for {corner spef} $spef_files { read_spef -corner $corner $spef }
+  }
+  puts "eco: setup [time_ps [sta::worst_slack -scene slow -max]] ps after Vt swap"
+}
 
 # Pins of every signal net, to find the nets that repair connected anew.
 proc net_pins {} {
@@ -105,18 +128,17 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   # the global-route stage's 20% for the estimate's error is not needed (run R10's extracted route had
   # 25 pins up to 7 ps over the limit, 23 of them scan enable pins).
   repair_design -slew_margin 10 -verbose
-  # Setup is repaired by sizing and Vt swap only. The other moves build a net's tree from its global
-  # route, and on the routed database they stopped with RSZ-0074 ("found route to 1 pins, expected 8",
-  # run R18, with and without rebuffering). The 5 ps are for the reroute of the resized cells' nets.
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,vt_swap" -verbose
+  # The moves that build a net's tree from its global route stopped with RSZ-0074 on the routed database
+  # ("found route to 1 pins, expected 8", run R18, with and without rebuffering).
+  swap_vt_for_setup $spef_in
   repair_hold 5
 
-  # Unchanged cells are locked, so that only new and resized cells move in legalisation.
+  # Unchanged and Vt-swapped cells are locked, so that only new cells move in legalisation.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -132,8 +154,11 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      if {[list [footprint $master] $x $y] eq $now} continue
+    }
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -182,12 +207,14 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
     error "eco: detailed route stopped on pins without access four times"
   }
 
-  set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/eco_drc.rpt -verbose 1]
-  eco_route $route_options
-  for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
+  if {[dict size $touched]} {
+    set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/eco_drc.rpt -verbose 1]
     eco_route $route_options
+    for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
+      eco_route $route_options
+    }
+    set router_violations [drt::detailed_route_num_drvs]
   }
-  set router_violations [drt::detailed_route_num_drvs]
   set unrouted [unrouted_nets]
   if {$unrouted} { error "eco: $unrouted nets without wires" }
 
@@ -197,7 +224,25 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   connect_supplies
 
   write_outputs
-
   extract_and_annotate $build_dir/7_eco.spef
-  stage_report eco [list changed_cells $changed rerouted_nets [dict size $touched] router_violations $router_violations]
+
+  # SETUP ON THE NEW ROUTE
+  # The rerouted nets change setup again, and a Vt swap leaves the extraction valid.
+  if {[sta::worst_slack -scene slow -max] < 0} {
+    global_route -start_incremental
+    swap_vt_for_setup [dict create slow $build_dir/7_eco.spef fast $build_dir/7_eco.spef]
+    global_route -end_incremental
+    write_outputs
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set master [lindex [dict get $before $name] 0]
+    set now [[$inst getMaster] getName]
+    if {$master ne $now && [footprint $master] eq [footprint $now]} { incr swapped }
+  }
+  stage_report eco [list changed_cells $changed vt_swapped_cells $swapped rerouted_nets [dict size $touched] \
+    router_violations $router_violations]
 }
