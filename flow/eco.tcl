@@ -235,10 +235,12 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
     write_outputs
   }
 
+  # Fill cells are left out of the count, since the filler follows its neighbours' Vt.
   set swapped 0
+  set fill_masters [physical_only_masters]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
+    if {![dict exists $before $name] || [[$inst getMaster] getName] in $fill_masters} continue
     set master [lindex [dict get $before $name] 0]
     set now [[$inst getMaster] getName]
     if {$master ne $now && [footprint $master] eq [footprint $now]} { incr swapped }
