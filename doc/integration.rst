@@ -29,6 +29,11 @@ ended with 5 violations, and its sign-off found LVS clean and 5 routing markers 
 +8.3 ps, but hold at FF is -1.4 ps on 2 endpoints and 26 pins exceed the slew limit at FF, because its ECO stage
 repaired nothing on a route with violations left. R17's views are not released either.
 
+Run R18 (record R18) is the first whose route ends clean (0 violations after seven passes) and whose ECO stage
+repairs timing, by Vt swap for setup and delay cells for hold. Its sign-off gives SIGNOFF PASS, with every own check passing. R18's views are
+built by ``make views`` from its ECO database but are not released, and the rest of these notes still gives R14's
+figures where no other run is named.
+
 The views of R14 serve chip floorplanning, grid planning and early timing. They are not for tape-out. Every figure
 below is from R14 (its sign-off report and flow reports) unless another run is named.
 

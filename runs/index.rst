@@ -318,6 +318,19 @@ the stage did not produce the figure.
      - 12,226
      - 85,426
 
+   * - R18
+     - frozen (``f006428``)
+     - ``RECORD=1 make signoff`` on main: synthesis to global route at ``6c12e59`` (0.192 um between stacked
+       macros, pdngen's own via in the rail stacks), the detailed route and final stage at ``a09d182``, the ECO
+       at ``34b83a2`` (setup by Vt swap), sign-off at ``c3548b2``; ``SIGNOFF PASS``, every own check passes
+     - +3.6 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 0
+     - 0 after seven passes (router), 0 after the ECO's reroute; sign-off routing, DRC and LVS clean
+     - 12,226
+     - 85,426
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -349,6 +362,8 @@ Records:
 - ``r17_main_flow.rst``: main's flow end to end, the router without the tree's non-default rules (a route of
   five violations in seven passes), where the M2 end-of-line and M6 markers lie, trials T11 and T12, and the
   sign-off.
+- ``r18_main_flow.rst``: the first clean route (0 violations after seven passes), the ECO stage's setup repair by
+  Vt swap after sizing missed on the rerouted nets, and the sign-off.
 
 RTL freeze
 ==========
