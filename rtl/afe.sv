@@ -102,7 +102,6 @@ module afe
   logic [63:0] entry_readable;
   logic [63:0] entry_fresh;
   logic [63:0] entry_new;
-  logic [63:0] entry_new_below;
   logic [8:0]  entry_head [ADDRESS_ENTRIES];
   logic [63:0] read_grant;
   logic        link_valid;
@@ -142,7 +141,6 @@ module afe
     .entry_readable      (entry_readable),
     .entry_fresh         (entry_fresh),
     .entry_new           (entry_new),
-    .entry_new_below     (entry_new_below),
     .entry_head          (entry_head),
     .read_grant          (read_grant),
     .link_valid          (link_valid),
@@ -184,7 +182,6 @@ module afe
     .entry_readable (entry_readable),
     .entry_fresh    (entry_fresh),
     .entry_new      (entry_new),
-    .entry_new_below (entry_new_below),
     .entry_head     (entry_head),
     .read_grant     (read_grant),
     .window_freed   (pick_count),
@@ -289,6 +286,8 @@ module afe
     .issue_size       (issue_size),
     .issue_entry      (issue_entry),
     .issue_group_data (issue_group_data),
+    .transfer_valid   (rmw_valid && rmw_ready),
+    .transfer_slot    (rmw_data[179:173]),
     .release_valid    (release_valid),
     .release_entry    (release_entry),
     .return_credit    (return_credit),

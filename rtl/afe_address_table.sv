@@ -29,7 +29,6 @@ module afe_address_table
   output logic [63:0] entry_readable,
   output logic [63:0] entry_fresh,
   output logic [63:0] entry_new,
-  output logic [63:0] entry_new_below,    // entries above the new one, for the round-robin mask
   output logic [8:0]  entry_head [ADDRESS_ENTRIES],
   input  logic [63:0] read_grant,
 
@@ -218,7 +217,6 @@ module afe_address_table
     assign entry_readable[i] = valid[i] && list_nonempty && !waiting_link[i] && window_count[i] < 3'd4;
     assign entry_fresh[i] = window_count[i] == 3'd0 && !in_flight[i];
     assign entry_new[i] = new_valid && new_entry == 6'(i);
-    assign entry_new_below[i] = new_entry < 6'(i);
     assign entry_head[i] = head[i];
 
     // An entry is freed only when nothing refers to it, and never in a cycle in which the lookup hits it.

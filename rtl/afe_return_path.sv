@@ -19,6 +19,10 @@ module afe_return_path
   input  logic [5:0]   issue_entry,
   input  logic [255:0] issue_group_data,
 
+  // transfer of an RMW at the pins
+  input  logic         transfer_valid,
+  input  logic [6:0]   transfer_slot,
+
   // address release and return credit
   output logic         release_valid,
   output logic [5:0]   release_entry,
@@ -38,8 +42,8 @@ module afe_return_path
   localparam int QUEUE_BITS = $clog2(RETURN_CREDITS);
 
   // GROUP SLOTS
-  // A slot is taken at issue, outstanding until its return arrives, and free again after the
-  // rebuild has read it for the last time. Each macro holds 64 slots and at most 42 are live.
+  // A slot is taken at issue, outstanding from its transfer until its return arrives, and free
+  // again after the rebuild has read it for the last time. Each macro holds 64 slots and at most 42 are live.
   logic         slot_free [GROUP_SLOTS];
   logic         outstanding [GROUP_SLOTS];
   logic [1:0]   group_last [GROUP_SLOTS];
@@ -108,6 +112,22 @@ module afe_return_path
     end
   end
 
+  // The transfer marks its slot one edge late, which is early enough since the bank returns
+  // an RMW one cycle after its transfer at the soonest, and keeps rmw_ready off 128 flops.
+  logic        transferred;
+  logic [6:0]  transferred_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      transferred <= 1'b0;
+    else
+      transferred <= transfer_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    transferred_slot <= transfer_slot;
+  end
+
   // SLOT STATE
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slots
     logic       issue_here;
@@ -147,7 +167,7 @@ module afe_return_path
           slot_free[slot] <= 1'b0;
         else if (slot_release_valid && slot_release == 7'(slot))
           slot_free[slot] <= 1'b1;
-        if (issue_here)
+        if (transferred && transferred_slot == 7'(slot))
           outstanding[slot] <= 1'b1;
         else if (return_accept && return_slot == 7'(slot))
           outstanding[slot] <= 1'b0;

@@ -28,7 +28,6 @@ module afe_sequence_queue
   input  logic [63:0] entry_readable,
   input  logic [63:0] entry_fresh,
   input  logic [63:0] entry_new,
-  input  logic [63:0] entry_new_below,
   input  logic [8:0]  entry_head [ADDRESS_ENTRIES],
   output logic [63:0] read_grant,
   input  logic [2:0]  window_freed,
@@ -145,68 +144,94 @@ module afe_sequence_queue
   end
 
   // READ SCHEDULER
-  // The address allocated by the last push is read first, from the copy. Then fresh addresses
-  // (no op in the window, no RMW in flight), which may use the last four window entries, then
-  // all others; round-robin order inside each class.
-  // The grant is one-hot straight from prefix ORs, so neither an index nor its decode sits
+  // Fresh addresses (no op in the window, no RMW in flight) are read first, oldest first, and
+  // may use the last four window entries. Then all others, in round-robin order.
+  // The grants are one-hot straight from AND-OR terms, so neither an index nor its decode sits
   // between the table state and the bank address.
   logic [OCCUPANCY_BITS-1:0] occupancy;       // window entries used or being read, frees one cycle late
   logic [63:0]  eligible;
-  logic [63:0]  fresh_requests;
-  logic [63:0]  other_requests;
+  logic [63:0]  waiting;
+  logic [63:0]  fresh_candidates;
+  logic [63:0]  older_candidate;
+  logic [63:0]  fresh_grant;
+  logic         fresh_any;
   logic [63:0]  priority_mask;
-  logic [63:0]  candidates [5];               // new, fresh above the last grant, fresh, other above it, other
-  logic [63:0]  candidate_below [5];
-  logic [4:0]   candidate_any;
-  logic [4:0]   candidate_use;
+  logic [63:0]  candidates [2];               // other above the last grant, other
+  logic [63:0]  candidate_below [2];
+  logic [1:0]   candidate_any;
+  logic [1:0]   candidate_use;
+  logic [63:0]  other_grant;
   logic [63:0]  grant_below;
   logic [5:0]   grant_index;
   logic         read_valid;
   logic         read_bypass;
   logic [8:0]   read_node;
-  logic [4:0]   class_allowed;
   logic         fresh_allowed;
   logic         other_allowed;
+  logic [63:0]  began_first [ADDRESS_ENTRIES];      // [i][j], i < j: i began to wait before j
 
   // Kept so that the logic mapper does not fold the 64-way head select into a chain.
   (* keep *) logic [8:0] group_node [ADDRESS_ENTRIES / 4];
 
   assign fresh_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES);
   assign other_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES - FAIR_RESERVE);
+  assign waiting = entry_readable & entry_fresh;
 
   always_comb begin
     for (int i = 0; i < ADDRESS_ENTRIES; i++)
       eligible[i] = entry_readable[i] && !(push_valid && entry_head[i][8] == push_bank);
-    fresh_requests = eligible & entry_fresh;
-    other_requests = eligible;
-    // An address is always readable in the cycle after the push that allocated it.
-    candidates[0] = entry_new;
-    candidates[1] = fresh_requests & priority_mask;
-    candidates[2] = fresh_requests;
-    candidates[3] = other_requests & priority_mask;
-    candidates[4] = other_requests;
+  end
 
-    // The window room gates whole classes after the prefix trees, not every request before them.
-    class_allowed = {other_allowed, other_allowed, fresh_allowed, fresh_allowed, fresh_allowed};
-    candidate_any[0] = fresh_allowed && candidates[0] != 64'd0;
-    for (int k = 1; k < 5; k++)
-      candidate_any[k] = class_allowed[k] && (candidate_below[k][63] || candidates[k][63]);
-    for (int k = 0; k < 5; k++) begin
-      candidate_use[k] = candidate_any[k];
-      for (int m = 0; m < k; m++)
-        candidate_use[k] = candidate_use[k] && !candidate_any[m];
+  // The address allocated by the last push is read from the copy, whatever its bank.
+  assign fresh_candidates = waiting & (eligible | entry_new);
+
+  // FRESH AGE MATRIX
+  // A bit is rewritten in every cycle in which one of its two addresses is not waiting, so it
+  // holds the order in which they last began to wait, the lower entry first when both began together.
+  for (genvar i = 0; i < ADDRESS_ENTRIES; i++) begin : age_rows
+    logic [63:0] older_column;               // [j]: j began to wait before i
+
+    always_ff @(posedge clk) begin
+      for (int j = i + 1; j < ADDRESS_ENTRIES; j++)
+        began_first[i][j] <= !waiting[j] || (waiting[i] && began_first[i][j]);
     end
 
-    read_grant = 64'd0;
+    always_comb begin
+      for (int j = 0; j < ADDRESS_ENTRIES; j++) begin
+        if (j < i)
+          older_column[j] = began_first[j][i];
+        else if (j > i)
+          older_column[j] = !began_first[i][j];
+        else
+          older_column[j] = 1'b0;
+      end
+    end
+
+    assign older_candidate[i] = (fresh_candidates & older_column) != 64'd0;
+  end
+
+  always_comb begin
+    fresh_grant = fresh_candidates & ~older_candidate;
+    fresh_any = fresh_allowed && fresh_candidates != 64'd0;
+
+    candidates[0] = eligible & priority_mask;
+    candidates[1] = eligible;
+    for (int k = 0; k < 2; k++)
+      candidate_any[k] = other_allowed && (candidate_below[k][63] || candidates[k][63]);
+    candidate_use[0] = !fresh_any && candidate_any[0];
+    candidate_use[1] = !fresh_any && !candidate_any[0] && candidate_any[1];
+
+    other_grant = 64'd0;
     grant_below = 64'd0;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 2; k++) begin
       if (candidate_use[k]) begin
-        read_grant = read_grant | (candidates[k] & ~candidate_below[k]);
+        other_grant = other_grant | (candidates[k] & ~candidate_below[k]);
         grant_below = grant_below | candidate_below[k];
       end
     end
-    read_valid = candidate_any != 5'd0;
-    read_bypass = candidate_any[0];
+    read_grant = fresh_any ? fresh_grant : other_grant;
+    read_valid = fresh_any || candidate_any != 2'd0;
+    read_bypass = fresh_any && (fresh_grant & entry_new) != 64'd0;
 
     grant_index = 6'd0;
     for (int i = 0; i < ADDRESS_ENTRIES; i++) begin
@@ -226,10 +251,7 @@ module afe_sequence_queue
       read_node = read_node | group_node[g];
   end
 
-  // The new address needs no tree, since the table gives its mask directly.
-  assign candidate_below[0] = entry_new_below;
-
-  for (genvar k = 1; k < 5; k++) begin : candidate_prefix
+  for (genvar k = 0; k < 2; k++) begin : candidate_prefix
     afe_set_below #(
       .WIDTH (ADDRESS_ENTRIES)
     ) below (
@@ -243,7 +265,7 @@ module afe_sequence_queue
       priority_mask <= '1;
       occupancy <= '0;
     end else begin
-      if (read_valid)
+      if (candidate_use != 2'd0)
         priority_mask <= grant_below;
       occupancy <= occupancy + OCCUPANCY_BITS'(read_valid) - OCCUPANCY_BITS'(window_freed);
     end
@@ -254,6 +276,7 @@ module afe_sequence_queue
       assert (occupancy <= OCCUPANCY_BITS'(WINDOW_ENTRIES));
       assert ((read_grant & (read_grant - 64'd1)) == 64'd0);
       assert ((entry_new & ~entry_readable) == 64'd0);
+      assert ((entry_new & ~entry_fresh) == 64'd0);
     end
   end
 
