@@ -88,6 +88,8 @@ module afe_address_table
   logic [8:0]  free_search;
   logic [63:0] free_select;
   logic        link_to_tail;
+  logic [63:0] empty_bits;
+  logic        push_to_empty;                     // the push writes the head of its list
   logic        allocate_bank;
 
   // LOOKUP COMPARE
@@ -180,6 +182,7 @@ module afe_address_table
     push_link <= {!write_bank, free_node[!write_bank]};
     push_entry <= any_hit ? hit_index : candidate;
     push_allocated <= !any_hit;
+    push_to_empty <= !any_hit || (hit & empty_bits) != 64'd0;
   end
 
   assign link_to_tail = link_node == tail[link_entry];
@@ -213,8 +216,10 @@ module afe_address_table
     assign release_here = release_valid && release_entry == 6'(i);
 
     // The tail is a reserved empty node, so the list holds ops exactly when head and tail differ.
-    // A head that is still being pushed lies in the push bank, which the scheduler never reads.
-    assign entry_readable[i] = valid[i] && list_nonempty && !waiting_link[i] && window_count[i] < 3'd4;
+    // A head that is still being pushed is readable from the next cycle.
+    assign entry_readable[i] = valid[i] && list_nonempty && !waiting_link[i] && window_count[i] < 3'd4
+                               && !(push_here && push_to_empty);
+    assign empty_bits[i] = !list_nonempty;
     assign entry_fresh[i] = window_count[i] == 3'd0 && !in_flight[i];
     assign entry_new[i] = new_valid && new_entry == 6'(i);
     assign entry_head[i] = head[i];
