@@ -63,7 +63,8 @@
       "+test=reset_cfg +seed=7",
       "+test=reset_both +seed=8",
       "+test=directed",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=fresh_stream +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -276,6 +276,8 @@ module afe_tb;
   int     max_uncontended_latency = -1;
   int     uncontended_requests = 0;
   longint last_progress_edge = 0;
+  int     held_total = 0;            // edges with rmw_valid high and rmw_ready low
+  int     held_by_edge[longint];
 
   // MERGE ENABLES
   logic [7:0] merge_en_value = 8'hFF;
@@ -887,7 +889,8 @@ module afe_tb;
         count[COUNT_ERROR]++;
       last_progress_edge = edge_count;
     end else if (ret_drive_stale && taken) begin
-      if (slot_rmw[group] >= 0)
+      // A slot transferred at this same edge is not outstanding yet, since a return comes 1 to 32 cycles later.
+      if (slot_rmw[group] >= 0 && rmws[slot_rmw[group]].take_edge < edge_count)
         fail("testbench: stale return sent for an outstanding slot");
       count[COUNT_DROP]++;
     end
@@ -1000,6 +1003,8 @@ module afe_tb;
         rmw_waiting = 1'b0;
         rsp_waiting = 1'b0;
       end else begin
+        if (rmw_valid && !rmw_ready)
+          held_total++;
         observe_rmw();
         observe_rsp();
       end
@@ -1017,6 +1022,7 @@ module afe_tb;
 
     for (int c = 0; c < 6; c++)
       history[c][edge_count % 4096] = count[c];
+    held_by_edge[edge_count] = held_total;
   endfunction
 
   // The register port can see the fall before the next clk edge, so the edge is taken at the fall itself.
@@ -1722,6 +1728,79 @@ module afe_tb;
              max_groups_open);
   endtask
 
+  // RETURN BEFORE THE TRANSFER
+  // A return for the slot of an RMW held at the pins comes lead edges before its transfer. It must be dropped
+  // and counted, and the op must be answered from the return of the transferred RMW. An exchange to the same
+  // word waits behind it, so a return taken early would also let a second RMW of the word out.
+  task automatic early_return_round(input int lead, input bit error, input bit read_held);
+    longint      w;
+    int          id;
+    int          r;
+    int          waited;
+    longint      stale_edge;
+    longint      take_edge;
+    logic [31:0] drop_before;
+    logic [31:0] error_before;
+    logic [31:0] value;
+    string       name;
+    if (read_held)
+      name = $sformatf("early return with the RMW held, error %0d", error);
+    else
+      name = $sformatf("early return %0d edges before the transfer, error %0d", lead, error);
+    csr_read(counter_address(COUNT_DROP), drop_before);
+    csr_read(counter_address(COUNT_ERROR), error_before);
+
+    rmw_hold_low = 1'b1;
+    w = fresh_word();
+    id = ops.size();
+    send_queue.push_back(make_request(w, 1'b1, 1'b0, OP_ADD, 2'd0));
+    send_queue.push_back(make_request(w, 1'b1, 1'b0, OP_XCHG, 2'd0));
+    waited = 0;
+    while ((ops.size() <= id || ops[id].rmw < 0) && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (ops.size() <= id || ops[id].rmw < 0) begin
+      fail($sformatf("%s: no RMW shown", name));
+      rmw_hold_low = 1'b0;
+      return;
+    end
+    cycles(3);
+
+    // return for the held slot, then the transfer
+    r = ops[id].rmw;
+    stale_edge = edge_count + 1;
+    stale_plan[stale_edge] = {error, 7'(rmws[r].group), rand64()};
+    if (read_held) begin
+      cycles(2);
+      csr_read(counter_address(COUNT_DROP), value);
+      if (value != drop_before + 1)
+        fail($sformatf("%s: DROP_COUNT %0d while the RMW is held, expected %0d", name, value, drop_before + 1));
+      csr_read(counter_address(COUNT_ERROR), value);
+      if (value != error_before)
+        fail($sformatf("%s: ERROR_COUNT %0d while the RMW is held, expected %0d", name, value, error_before));
+      if (ops[id].answered || rmws[r].taken)
+        fail($sformatf("%s: op answered or RMW taken while held", name));
+    end else begin
+      cycles(lead);
+    end
+    rmw_hold_low = 1'b0;
+    wait_rmw_taken(w, take_edge);
+    if (!read_held && take_edge != stale_edge + lead)
+      fail($sformatf("testbench: %s: transfer at edge %0d, return at %0d", name, take_edge, stale_edge));
+    drain(600);
+
+    for (int i = id; i < id + 2; i++)
+      if (!ops[i].answered)
+        fail($sformatf("%s: %s never answered", name, describe_op(i)));
+    csr_read(counter_address(COUNT_DROP), value);
+    if (value != drop_before + 1)
+      fail($sformatf("%s: DROP_COUNT grew by %0d, expected 1", name, value - drop_before));
+    csr_read(counter_address(COUNT_ERROR), value);
+    if (value != error_before)
+      fail($sformatf("%s: ERROR_COUNT grew by %0d, expected 0", name, value - error_before));
+  endtask
+
   task automatic test_errors();
     stale_sweep();
     bank_latency_min = 16;
@@ -1751,6 +1830,15 @@ module afe_tb;
     error_percent = 0;
     rmw_ready_percent = 100;
     rsp_ready_percent = 100;
+
+    // returns for a held RMW's slot, before and at its transfer
+    bank_latency_min = 16;
+    bank_latency_max = 24;
+    for (int error = 0; error < 2; error++) begin
+      for (int lead = 0; lead < 3; lead++)
+        early_return_round(lead, 1'(error), 1'b0);
+      early_return_round(0, 1'(error), 1'b1);
+    end
   endtask
 
   task automatic test_csr();
@@ -2323,6 +2411,231 @@ module afe_tb;
     drain();
   endtask
 
+  // ISSUE ORDER OF FRESH WORDS
+  // An op's RMW may first show 9 edges after its acceptance, plus one edge for every older RMW shown from that
+  // point on and every edge at which rmw_ready holds the output queue. No younger RMW may show first.
+  // A push into the bank of the oldest word's head delays its read by a cycle, but in these streams only while the
+  // window is mostly full and the pick has other ops to take, so no edge over the bound is allowed.
+  localparam int FRESH_SLACK = 0;
+
+  function automatic void check_fresh_order(input int first, input int last, input string run);
+    int     total;
+    longint base;
+    int     span;
+    longint accept[];
+    longint visible[];
+    int     shown_before[];      // requests shown before each edge from base on
+    int     older_tree[];        // Fenwick tree of the edges at which older requests were shown
+    int     excess_count[int];
+    int     younger_count[int];
+    int     over;
+    int     worst;
+    string  worst_text;
+    string  text;
+    total = last - first;
+    accept = new[total];
+    visible = new[total];
+    base = ops[first].accept_edge;
+    span = 1;
+    for (int i = 0; i < total; i++) begin
+      accept[i] = ops[first + i].accept_edge;
+      visible[i] = -1;
+      if (!ops[first + i].accepted || ops[first + i].rmw < 0)
+        fail($sformatf("%s: %s was never issued", run, describe_op(first + i)));
+      else
+        visible[i] = rmws[ops[first + i].rmw].visible_edge;
+      if (visible[i] - base + 2 > span)
+        span = int'(visible[i] - base + 2);
+    end
+    shown_before = new[span + 1];
+    older_tree = new[span + 1];
+    for (int i = 0; i < total; i++)
+      if (visible[i] >= 0)
+        shown_before[visible[i] - base + 1]++;
+    for (int k = 1; k <= span; k++)
+      shown_before[k] += shown_before[k - 1];
+
+    // Requests go in arrival order, so the tree holds exactly the older ones.
+    over = 0;
+    worst = 0;
+    for (int i = 0; i < total; i++) begin
+      int latency;
+      int older_before_issue;
+      int older_before_earliest;
+      int older;
+      int younger;
+      int held;
+      int excess;
+      int issue_point;
+      int earliest_point;
+      if (visible[i] < 0)
+        continue;
+      issue_point = int'(visible[i] - base);
+      earliest_point = int'(accept[i] + 9 - base);
+      if (earliest_point > issue_point)
+        earliest_point = issue_point;
+      older_before_issue = 0;
+      for (int k = issue_point; k > 0; k -= k & -k)
+        older_before_issue += older_tree[k];
+      older_before_earliest = 0;
+      for (int k = earliest_point; k > 0; k -= k & -k)
+        older_before_earliest += older_tree[k];
+      for (int k = issue_point + 1; k <= span; k += k & -k)
+        older_tree[k]++;
+
+      latency = int'(visible[i] - accept[i]);
+      older = older_before_issue - older_before_earliest;
+      younger = shown_before[issue_point] - older_before_issue;
+      held = held_by_edge[visible[i] - 1] - held_by_edge[accept[i]];
+      excess = latency - 9 - older - held;
+      excess_count[excess]++;
+      younger_count[younger]++;
+      if (excess > FRESH_SLACK || younger > 0) begin
+        text = $sformatf("%s: request %0d accepted at edge %0d issued with latency %0d, behind %0d older and %0d younger ops with rmw_ready holding %0d edges, limit 9 + %0d + %0d + %0d and no younger, %s",
+                         run, i, accept[i], latency, older, younger, held, older, held, FRESH_SLACK,
+                         describe_op(first + i));
+        if (over < 3)
+          fail(text);
+        if (excess + younger > worst) begin
+          worst = excess + younger;
+          worst_text = text;
+        end
+        over++;
+      end
+    end
+    if (over > 0)
+      fail($sformatf("%0d requests over the limit, the worst %s", over, worst_text));
+
+    text = "";
+    foreach (excess_count[k])
+      text = {text, $sformatf(" %0d:%0d", k, excess_count[k])};
+    $display("NOTE %s, latency - 9 - older first - held edges (value:requests):%s", run, text);
+    text = "";
+    foreach (younger_count[k])
+      text = {text, $sformatf(" %0d:%0d", k, younger_count[k])};
+    $display("NOTE %s, younger ops issued first (value:requests):%s", run, text);
+  endfunction
+
+  function automatic void note_request(input int first, input int id, input string what);
+    int older;
+    int younger;
+    longint v;
+    v = rmws[ops[id].rmw].visible_edge;
+    older = 0;
+    younger = 0;
+    for (int j = first; j < ops.size(); j++) begin
+      longint vj;
+      if (j == id || ops[j].rmw < 0)
+        continue;
+      vj = rmws[ops[j].rmw].visible_edge;
+      if (j < id && vj >= ops[id].accept_edge + 9 && vj < v)
+        older++;
+      if (j > id && vj < v)
+        younger++;
+    end
+    $display("NOTE %s: request %0d accepted at edge %0d, latency %0d, %0d older and %0d younger ops issued first",
+             what, id - first, ops[id].accept_edge, ops[id].latency, older, younger);
+  endfunction
+
+  // One relaxed 64-bit update per cycle, each to a new word, with rmw_ready low for the first 53. The words read
+  // during the stall fill the window, so the words behind them must be read from their banks in order.
+  task automatic fresh_stream_long_stall();
+    int     first;
+    int     accepted_before;
+    longint ready_edge;
+    bank_latency_min = 24;
+    bank_latency_max = 24;
+    first = ops.size();
+    accepted_before = count[COUNT_REQ];
+    rmw_hold_low = 1'b1;
+    for (int i = 0; i < 3000; i++)
+      send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, 4'(urange(0, 7)), 2'd0));
+    while (count[COUNT_REQ] - accepted_before < 53)
+      step();
+    rmw_hold_low = 1'b0;
+    ready_edge = edge_count + 1;
+    wait_sent();
+    drain();
+    if (ops[first + 53].accept_edge != ready_edge)
+      fail($sformatf("testbench: request 53 accepted at edge %0d, expected %0d, the first with rmw_ready high",
+                     ops[first + 53].accept_edge, ready_edge));
+    if (ops[first + 53].rmw >= 0)
+      note_request(first, first + 53, "first request with rmw_ready high");
+    check_fresh_order(first, ops.size(), "fresh stream");
+  endtask
+
+  // The same stream with short rmw_ready stalls and the bank at 16 to 24 cycles.
+  task automatic fresh_stream_short_stalls();
+    int first;
+    int stalls;
+    bank_latency_min = 16;
+    bank_latency_max = 24;
+    first = ops.size();
+    for (int i = 0; i < 4000; i++)
+      send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, 4'(urange(0, 7)), 2'd0));
+    stalls = 0;
+    while (send_queue.size() > 0) begin
+      cycles(urange(100, 400));
+      rmw_hold_low = 1'b1;
+      cycles(urange(2, 12));
+      rmw_hold_low = 1'b0;
+      stalls++;
+    end
+    wait_sent();
+    drain();
+    $display("NOTE fresh stream with %0d rmw_ready stalls", stalls);
+    begin
+      int slowest;
+      slowest = first;
+      for (int i = first; i < ops.size(); i++)
+        if (ops[i].latency > ops[slowest].latency)
+          slowest = i;
+      if (ops[slowest].rmw >= 0)
+        note_request(first, slowest, "slowest request");
+    end
+    check_fresh_order(first, ops.size(), "fresh stream with stalls");
+  endtask
+
+  // The same stream under dense back-pressure: rmw_ready 3 cycles high and 1 low, then 1 high and 1 low, then high
+  // on 97% of cycles. The backlog is carried from one pattern to the next.
+  task automatic fresh_stream_dense_stalls();
+    int first;
+    int accepted_before;
+    bank_latency_min = 16;
+    bank_latency_max = 24;
+    first = ops.size();
+    accepted_before = count[COUNT_REQ];
+    for (int i = 0; i < 3000; i++)
+      send_queue.push_back(make_request(fresh_word(), 1'b1, 1'b0, 4'(urange(0, 7)), 2'd0));
+
+    // 3 high, 1 low
+    for (int c = 0; count[COUNT_REQ] - accepted_before < 1200; c++) begin
+      rmw_hold_low = c % 4 == 3;
+      step();
+    end
+
+    // 1 high, 1 low
+    for (int c = 0; count[COUNT_REQ] - accepted_before < 1800; c++) begin
+      rmw_hold_low = c % 2 == 1;
+      step();
+    end
+
+    // random, 97% high
+    rmw_hold_low = 1'b0;
+    rmw_ready_percent = 97;
+    wait_sent();
+    drain();
+    rmw_ready_percent = 100;
+    check_fresh_order(first, ops.size(), "fresh stream under dense back-pressure");
+  endtask
+
+  // The long stall must start with the first request after the reset.
+  task automatic test_fresh_stream();
+    fresh_stream_long_stall();
+    fresh_stream_short_stalls();
+    fresh_stream_dense_stalls();
+  endtask
+
   // RUN
   initial begin
     automatic real fractions[6] = '{0.071, 0.137, 0.193, 0.409, 0.467, 0.529};
@@ -2389,18 +2702,19 @@ module afe_tb;
     cycles(4);
 
     case (test_name)
-      "workload":   test_workload();
-      "fold":       test_fold();
-      "stall":      test_stall();
-      "full":       test_full();
-      "errors":     test_errors();
-      "csr":        test_csr();
-      "reset_clk":  test_reset_clk();
-      "reset_cfg":  test_reset_cfg();
-      "reset_both": test_reset_both();
-      "directed":   test_directed();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test '%s'", test_name));
+      "workload":     test_workload();
+      "fold":         test_fold();
+      "stall":        test_stall();
+      "full":         test_full();
+      "errors":       test_errors();
+      "csr":          test_csr();
+      "reset_clk":    test_reset_clk();
+      "reset_cfg":    test_reset_cfg();
+      "reset_both":   test_reset_both();
+      "directed":     test_directed();
+      "random":       test_random();
+      "fresh_stream": test_fresh_stream();
+      default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     // final drain and counts
