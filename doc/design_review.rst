@@ -84,7 +84,8 @@ First review
    * - R8
      - Shown by reasoning, not by a case: a flop behind a closed clock gate would miss a synchronous reset.
      - low
-     - Clock gates are forced open while their domain is in reset.
+     - Clock gates are forced open while their domain is in reset. The counter snapshot's gate stays shut in reset,
+       since the snapshot has no reset and is read only after a new capture.
      - four-state reset simulation (no control output unknown after reset)
 
 Second review
@@ -244,3 +245,51 @@ constraints, not the RTL.
      - the stages' own count, seen to find 6,198 pins and then none on R14's final database, and one pin taken
        off again (record R14); run R15, where the sign-off's grid check found no supply pin on no net (record
        R15)
+
+Read order of fresh words
+=========================
+
+Two faults of the RTL were found at the ports after the layout was signed off, and the repair of the first changed
+the read scheduler, so it was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A fresh word whose op missed its copy cycle, because the window was full after an ``rmw_ready`` stall, was
+       read only in a cycle with no new word. A stream of 3,000 new words at one per cycle, with ``rmw_ready`` low for
+       the first 53 acceptances, left the 54th request waiting 2,999 cycles behind 2,946 younger ops.
+     - high
+     - Fresh words are read oldest first, by an age matrix over the 64 table entries, and the copy serves the new
+       word only when it is the oldest.
+     - ``+test=fresh_stream +seed=10``, which also fails with the matrix held at index order
+   * - G2
+     - With the oldest eligible fresh word granted, a younger one was read in every cycle in which a push held the
+       oldest one's bank. With ``rmw_ready`` 3 cycles high and 1 low, 18 younger ops passed one request (latency 75
+       with 31 older ops issued first). With every ready high, a word released with an op queued in the middle of a
+       stream of new words left each later new word in the bank pushed in the cycle after, so every second one was
+       passed by a younger word (186 of 435 requests at latency 12 against 11 allowed).
+     - medium
+     - Only the oldest fresh word is read, and no word is read while a push holds its bank. A head being pushed is
+       readable from the next cycle, so a new word does not hold back the reads of busy words in its push cycle.
+     - ``+test=fresh_stream +seed=10`` (dense back-pressure)
+   * - G3
+     - A return for the slot of an RMW that ``rmw_ready`` still held was taken as its return, since the slot was
+       marked outstanding at the issue into the output queue. The op was answered from it, DROP_COUNT stayed 0, and
+       the real return was dropped later.
+     - low
+     - The slot is marked outstanding at the edge after the transfer of its RMW.
+     - ``+test=errors +seed=4`` (last eight rounds)
+   * - G4
+     - The age matrix costs 2,016 flops. Synthesis gives 92,511 cells against 85,426, and the cells as the floorplan
+       counts them start at 58.5% of the frozen outline against 55.2% (the frozen netlist's 54% is unchanged).
+     - medium
+     - None in this change. A cheaper order, such as one queue of waiting entries per bank with one-hot heads, is
+       open. The layout of the new netlist is judged by its own run.
+     - run R19 (synthesis, placement and the route)

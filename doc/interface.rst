@@ -396,17 +396,19 @@ is not a multiple of 4, reads 0. Writes to unmapped addresses and to counters ar
      - FOLD_COUNT
      - RO
      - 0
-     - ops carried as lanes 1 to 3 of an RMW (a group of n ops adds n - 1)
+     - ops carried as lanes 1 to 3 of an RMW (a group of n ops adds n - 1), counted when the RMW enters the
+       output queue, so it can run ahead of RMW_COUNT while ``rmw_ready`` holds the RMW
    * - 0x20
      - DROP_COUNT
      - RO
      - 0
-     - returns dropped because their group slot was not outstanding
+     - returns dropped because their group slot was not outstanding, counted when the return is taken
    * - 0x24
      - ERROR_COUNT
      - RO
      - 0
-     - returns with the error bit set that matched an outstanding slot
+     - returns with the error bit set that matched an outstanding slot, counted when the return is taken, whether or
+       not ``rsp_ready`` holds its responses
 
 The counters are 32 bits wide, wrap, live in the ``clk`` domain and are cleared by ``rst_n``. After the block has
 drained (no op in flight), each counter equals the number of its events since the last ``clk`` reset.
@@ -439,8 +441,9 @@ address bits 39:3.
    * - relaxed ops of different operations on one word
      - They keep arrival order and do not fold together. A fold run stops at the first op that cannot join.
    * - a MERGE_EN write during traffic
-     - Every pick after the end of the write's ``csr_ack`` cycle uses the new value. Which picks during the write see
-       the old value is free.
+     - Every pick in a cycle that ends at the third ``clk`` edge after the edge that raises the write's ``csr_ack``,
+       or later, uses the new value. At the functional clock ratio that is every pick after the end of the
+       ``csr_ack`` cycle. Which earlier picks see the old value is free.
    * - address table full (64 words in use)
      - A request to a new word waits in the ingress queue, and the requests behind it wait too, in order. Credits stop
        until entries leave the queue. Nothing is lost.
@@ -451,8 +454,12 @@ address bits 39:3.
      - The request joins the word's entry or gets a new one, and is never lost or given to another word.
    * - issue window full
      - Ops stay in their sequence queues. The last four free entries are kept for words with no op in the window and
-       no RMW in flight, so a request to such a word still issues with latency 9, plus one cycle for every older op
-       that becomes ready and is picked first.
+       no RMW in flight, and such words are read oldest first. A request to such a word issues with latency at most
+       9, plus one cycle for every older op read or picked first, for every cycle of its flight in which a push holds
+       the bank of the oldest such word waiting for its read, and for every cycle in which ``rmw_ready`` holds the
+       RMW output queue or all return credits are in use. In an idle block a request is read from the copy of its push, so hits of other words add
+       no cycle to it. While such words wait for their reads, a push of a hit can hold the bank of the oldest of them
+       and add a cycle to each.
    * - four ops of one word in the window
      - Further ops of that word wait in its sequence queue.
    * - ``rmw_ready`` low
@@ -465,7 +472,9 @@ address bits 39:3.
      - A pick never waits for a slot. The slot number of an RMW is free, but no two outstanding RMWs carry the same
        slot.
    * - ``rsp_ready`` low
-     - Responses wait in the skid buffer and the return queue, and return credits then stop the picks.
+     - Responses wait in the skid buffer and the return queue, and return credits then stop the picks. Besides the
+       40 groups that hold return credits, the groups already popped into the slot read, the rebuild and the skid
+       buffer wait unanswered. Their number is free.
    * - return while the ``clk`` domain is in reset (edges E2 to R3)
      - Ignored, with no response and not counted.
    * - return after a ``clk`` reset whose slot is not outstanding, including at R4, the first normal edge
@@ -475,7 +484,8 @@ address bits 39:3.
        word's next RMW may then issue. The block does not retry.
    * - stale return (slot not outstanding)
      - Dropped, with no response and no other effect. DROP_COUNT grows by 1, and ERROR_COUNT does not, even with the
-       error bit set.
+       error bit set. A slot is outstanding from the edge after its RMW's transfer until its return is taken, so a
+       return for an RMW that ``rmw_ready`` still holds, or one sampled at its transfer edge, is stale.
    * - register access while ``rst_n`` is low
      - MERGE_EN and unmapped addresses are served as usual. The ``cfg_clk`` side resynchronises its view of the
        ``clk`` reset, so a counter read whose snapshot was already taken can still complete at the first three

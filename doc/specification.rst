@@ -14,7 +14,8 @@ The top module and level are ``afe``. Ports, field layouts, handshakes and regis
 Function
 ========
 
-The block accepts one atomic, issues one RMW and sends one response per cycle. It is built from these units:
+The block accepts one atomic, issues one RMW and sends one response per cycle while the traffic goes to words
+without an RMW in flight, as the sustained workload sends it. It is built from these units:
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ The block accepts one atomic, issues one RMW and sends one response per cycle. I
        RMW-in-flight flag, and the 64-way compare
      - flops
    * - ``afe_sequence_queue``
-     - free lists of 512 nodes in two banks of 256, push, read scheduling, link chasing
+     - free lists of 512 nodes in two banks of 256, push, read scheduling with an age matrix of fresh words, link
+       chasing
      - two payload and two metadata banks
    * - ``afe_issue_window``
      - ``WINDOW_ENTRIES`` entries (24, legal 24 to 48), dependency and age matrices, pick and fold
@@ -60,8 +62,9 @@ Pipeline and latency
 
 Latency is the number of ``clk`` edges from the edge that accepts a request (``req_valid`` sampled high) to the first
 edge at which ``rmw_valid`` of its RMW is high. A request is uncontended when its word had no op in the block at the
-edge that accepted it and no credit or ready was withheld during its flight. The uncontended latency is 9 and must
-not grow.
+edge that accepted it, no credit or ready was withheld during its flight, and no op of another word took the read or
+the pick that it was ready for. The uncontended latency is 9 and must not grow. The bound under load is given in
+*Babusar-AFE interface*, section Where requests meet, row "issue window full".
 
 The edges are numbered from the accepting edge E0. The work in the cycle that ends at each edge is:
 
@@ -198,10 +201,18 @@ metadata word (opcode, address bit 2, tag, link) at the same index of one bank. 
 * A read frees the head node at the end of the read select cycle, and the head takes the link at the end of the
   payload read cycle, so the scheduler never reads one word in two consecutive cycles. A word is not read while its
   window count is four.
-* The read scheduler gives priority to words with no op in the window and no RMW in flight.
-* The op of the word allocated by the last push goes first, and it is taken into the window from a one-cycle copy of
-  its push data instead of a macro read. A hit pushed into the same bank in that cycle then cannot delay it, so a
-  miss keeps its 9 cycles. The copy costs about 350 flops and a 2:1 select in front of the window write.
+* The read scheduler gives priority to fresh words, which have no op in the window and no RMW in flight. It reads
+  only the oldest of them, in the order in which they became readable. Other words are read in round-robin order in
+  cycles in which no fresh word waits.
+* The order of the fresh words is held in an age matrix over the 64 table entries. Its bit for two entries is
+  rewritten in every cycle in which either of them is not waiting, so it keeps the order in which they last began to
+  wait. It costs 2,016 flops, and the grant is one AND-OR level over it.
+* The op of the word allocated by the last push is taken into the window from a one-cycle copy of its push data
+  instead of a macro read, when it is the oldest fresh word. A hit pushed into the same bank in that cycle then
+  cannot delay it, so a miss to an idle block keeps its 9 cycles. The copy costs about 350 flops and a 2:1 select in
+  front of the window write.
+* When a push writes the bank of the oldest fresh word's head, no word is read in that cycle, so no younger word
+  passes it. A head that is being pushed counts as readable from the next cycle.
 
 Issue window
 ============
@@ -296,9 +307,13 @@ the ingress queue stalls in lookup, and the requests behind it wait in order, wh
 * it misses and all 64 address-table entries are valid, or
 * either bank would have no free node left after this cycle's push.
 
-The ingress queue then fills and credits stop. Nodes run out only when the sender keeps streaming to a few words
-whose RMWs are slow. The window takes at most four ops of a word per round trip to the bank, so about 560 cycles of
-one request per cycle to one word fill the 512 nodes.
+The ingress queue then fills and credits stop.
+
+Traffic to words that have an RMW in flight is slower. Each op of such a word holds a window entry until its word's
+return, so these ops leave at about the window's entries per round trip of the bank (L + 8 cycles), and
+``WINDOW_ENTRIES`` sets that rate. A sender that streams to such words faster fills the sequence queues until a bank
+runs out of nodes, and credits then stop. At one request per cycle to a single word the window takes at most four ops
+per round trip, so about 560 cycles fill the 512 nodes.
 
 Clocks
 ======
@@ -309,15 +324,20 @@ run at 10 ns. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both.
 MERGE_EN lives in the ``cfg_clk`` domain and the counters in the ``clk`` domain. The crossings are:
 
 * each MERGE_EN bit through its own two-flop ``afe_sync`` into ``clk``,
-* counter reads through a request toggle (``cfg_clk`` to ``clk``) and an acknowledge toggle (``clk`` to ``cfg_clk``),
-  each through a two-flop synchroniser, with a snapshot register in the ``clk`` domain that is stable while the
-  ``cfg_clk`` side reads it,
+* counter reads through a request toggle (``cfg_clk`` to ``clk``, through a two-flop synchroniser) and an
+  acknowledge toggle (``clk`` to ``cfg_clk``, through a two-flop synchroniser and one more flop), with a snapshot
+  register in the ``clk`` domain that is stable while the ``cfg_clk`` side reads it,
 * ``rst_n`` into the ``cfg_clk`` domain through its own ``afe_reset_sync``.
 
 A counter read goes as follows. The ``cfg_clk`` side registers the counter index and flips its request toggle. The
 ``clk`` side sees its synchronised request differ from its acknowledge toggle, copies the counter into the snapshot
 and sets the acknowledge toggle equal to the request. The ``cfg_clk`` side sees the synchronised acknowledge equal its
 request toggle and returns the snapshot with ``csr_ack``.
+
+``clk`` may stop only while the block holds no op, that is with every request answered and no RMW outstanding.
+While it is stopped, accesses to MERGE_EN and to unmapped addresses are served, and a counter read waits and
+completes after ``clk`` runs again. A MERGE_EN value written while ``clk`` is stopped is used by every pick in a cycle
+that ends at the third ``clk`` edge after the restart or later.
 
 Resets
 ======
@@ -326,7 +346,8 @@ Both resets are asynchronous at their pins and active low. Each passes through a
 flops with asynchronous assertion and synchronous release (the only asynchronous-reset flops in the design), and then
 through two plain flops on the same clock. Every synchronous reset and every clock-gate term comes from the last of
 these plain flops, so the assertion is clocked and is timed in sign-off like any other net. Clock gates are forced
-open while their domain is in reset, so every gated flop sees its reset.
+open while their domain is in reset, so every gated flop sees its reset. The gate of the counter snapshot register is
+the exception. It stays shut in reset, and the snapshot has no reset and is read only after a new capture.
 
 Reset pipeline
 --------------
@@ -359,19 +380,19 @@ Minimum lengths
      - 32
    * - bank total
      - 35
-   * - the ``cfg_clk`` side of the counter handshake sees the reset for three ``cfg_clk`` cycles, one to clear its
-       request toggle and two to flush its acknowledge synchroniser (30 ns)
-     - 24
+   * - the ``cfg_clk`` side of the counter handshake sees the reset for four ``cfg_clk`` cycles, one to clear its
+       request toggle and three to flush the acknowledge synchroniser and the flop after it (40 ns)
+     - 32
 
 The larger, 35 cycles, is counted without the three edges that the release pipeline adds, and 48 cycles leave 13
 more. The ``clk`` side sees the cleared request toggle two ``clk`` edges after the ``cfg_clk`` side clears it, so its
 synchroniser is clean well before R4.
 
-``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles. The reset reaches every ``cfg_clk`` flop at the third
-edge after the fall, where the request toggle is cleared. The ``clk`` side returns its acknowledge toggle to 0 within
-that ``cfg_clk`` cycle, and two more edges flush the acknowledge synchroniser, so the handshake is clean at the
-fifth edge after the fall, four cycles on. The release pipeline holds the reset for three edges after the rise, which
-covers the last of these.
+``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles. The reset reaches every ``cfg_clk`` flop at F2, the
+third edge after the fall, or at F3 on silicon, and 4 cycles hold the pin low through that edge. The counter
+handshake needs no more. The request toggle follows only the ``clk`` reset, so a ``cfg_clk`` reset leaves both toggles
+as they are. A counter read cut off by the reset still gets its acknowledge from the ``clk`` side, and the next read
+is not sent until that acknowledge has passed the synchroniser and the flop after it.
 
 Reset of one domain
 -------------------
@@ -381,9 +402,9 @@ counters and keeps MERGE_EN. Register accesses to MERGE_EN and unmapped addresse
 the ``cfg_clk`` side sees the ``clk`` reset. During that time the ``cfg_clk`` side holds its request toggle at 0 and
 ignores acknowledges, and after the release it sends the waiting read again as a new toggle.
 
-A ``cfg_clk`` reset alone returns MERGE_EN to 0xFF and keeps the counters. ``clk`` traffic continues, and the new
-MERGE_EN value reaches the picks through the synchronisers. ``csr_ack`` stays low in reset, an access pending when the
-reset asserts gets no acknowledge, and an access held across the release is served after it.
+A ``cfg_clk`` reset alone returns MERGE_EN to 0xFF at F2 and keeps the counters. ``clk`` traffic continues, and every
+pick in a cycle that ends at the third ``clk`` edge after F2 or later uses 0xFF. ``csr_ack`` stays low in reset, an
+access pending when the reset asserts gets no acknowledge, and an access held across the release is served after it.
 
 Scan
 ====
@@ -978,6 +999,17 @@ Runs are named by their testbench plusargs. The cases from the protocol model ar
   release the sender must get exactly 8 credits, and no request may be lost or accepted beyond the 8 ingress
   entries. In the model, a sender that counted such a pulse held 9 credits against 8 entries after the release.
 
+Two cases check the read order of fresh words and the marking of outstanding slots:
+
+* Fresh words behind a stream of new words, in ``+test=fresh_stream +seed=10``. Relaxed 64-bit ops go to new words at
+  one per cycle, first with ``rmw_ready`` low for the first 53 acceptances, then with short random stalls and the bank
+  at 16 to 24 cycles, then with dense back-pressure (3 cycles high and 1 low, 1 and 1, and high 97% of cycles). Every
+  request must meet the bound of *Babusar-AFE interface*, row "issue window full", with no younger op issued first.
+* Return for an RMW that ``rmw_ready`` still holds, at the end of ``+test=errors +seed=4``. The bank returns the
+  slot of the held RMW one or two edges before its transfer, or at the transfer edge, with the error bit 0 or 1. The
+  return must be dropped and counted in DROP_COUNT (read while the RMW is held), ERROR_COUNT must not change, and
+  the op must be answered once, from the return of the transferred RMW.
+
 Mutants
 -------
 
@@ -1015,9 +1047,15 @@ The survivors below change nothing that the ports show, or only what the interfa
      - The flag is already clear at every allocation, because an entry is freed only with the flag clear and an
        entry that is not valid is never picked or released.
 
-Two differences between this plan and the bench or the RTL are open:
+These differences between this plan and the bench or the RTL are open:
 
 * The table-entry timing sweep of ``+test=directed`` runs with the table nearly empty, not with 63 entries busy as
   the test plan states.
 * With 63 entries valid, lookup can stall for one more cycle while the next free entry is picked, so the stall
   condition in section Flow control and credits is not exact to the cycle. No run checks the stall's length.
+* ``+test=fresh_stream`` counts the cycles in which ``rmw_ready`` holds the output queue from acceptance, and counts
+  an edge that is both held and an older op's issue twice, so under back-pressure it allows up to 4 cycles more than
+  the bound. No younger op issued first is the sharp check there.
+* The cycles in which a push writes the bank of the oldest fresh word's head are allowed by the bound but not counted
+  by ``+test=fresh_stream``. Its streams have no gaps and never show such a delay at the issue. A probe with random
+  one-cycle gaps in the stream did, and a stream of that kind would fail the check on legal behaviour.
