@@ -169,7 +169,7 @@ module afe_sequence_queue
   logic [8:0]   read_node;
   logic         fresh_allowed;
   logic         other_allowed;
-  logic [63:0]  began_first [ADDRESS_ENTRIES];      // [i][j], i < j: i began to wait before j
+  logic [ADDRESS_ENTRIES-1:0][63:0] began_first;   // [i][j], i < j: i began to wait before j
 
   // Kept so that the logic mapper does not fold the 64-way head select into a chain.
   (* keep *) logic [8:0] group_node [ADDRESS_ENTRIES / 4];
