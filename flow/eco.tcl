@@ -178,7 +178,10 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  # The incremental global route counts the routed wires of every other net against the adjusted
+  # capacity, and at 67.7% utilization it stopped with GRT-0116 on 219 nets (run R19). Its overflow
+  # is reported and left to the detailed route, whose violations the sign-off's routing check judges.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
   # DETAILED ROUTE
   # On a routed database the router can stop with DRT-1231 on pins of nets that were not touched. Those
