@@ -197,9 +197,11 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
       if {![string match *DRT-1231* $message] || ![llength $pins]} { error "eco: detailed route: $message" }
       set nets {}
       foreach {line pin} $pins {
-        set pin [string map {\\ {}} $pin]
+        # The router prints bus brackets escaped, and the database keeps some names that way too.
         set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { error "eco: no instance for the pin $pin" }
         set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
