@@ -809,6 +809,10 @@ gives the lowest legal value, 24. Reaching 50,000 would need a change of the arc
 a smaller return queue) that the requirements do not allow, so the block stays at this size. The specification's
 planned size for sign-off is 100,000 cells.
 
+The age matrix of the fresh words, added to the read scheduler after the freeze, costs 2,016 flops and the AND-OR
+terms of its grant. The netlist then has 92,511 cells at synthesis (run R19, against 85,426 in R18), and its cells
+start at 58.5% of the frozen outline.
+
 SLVT cells must be at most 25% of all cells, and LVT is the base. Scan, clock
 gates, 5% OCV and the uncertainty are included from the first placed run.
 
@@ -1027,7 +1031,7 @@ The survivors below change nothing that the ports show, or only what the interfa
 
    * - mutant
      - why no run catches it
-   * - operation bit 0 of group slot 114 inverted, and group slot 60 never marked outstanding
+   * - operation bit 0 of group slot 114 inverted, and one group slot never marked outstanding
      - Neither slot is ever issued. The issue takes the lowest free slot of its macro other than its current
        candidate, and at most 42 slots are live (one for each of the 40 return credits and the groups in the
        rebuild's read and select stages), so no slot above index 41 of a macro is used. The highest slot at

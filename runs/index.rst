@@ -331,6 +331,18 @@ the stage did not produce the figure.
      - 12,226
      - 85,426
 
+   * - R19
+     - ``d078fd2`` (read order of fresh words, slot outstanding at the transfer)
+     - the layout of the two repairs from synthesis, at ``f74efac``; ``make groute``, then ``RECORD=1 make
+       signoff``, which stopped in the ECO stage (GRT-0116, then DRT-1231 with a failed retry); no sign-off
+     - -16.1 (final, flow's extraction)
+     - -0.07 (final)
+     - +4.2 (final, FF)
+     - 0
+     - 0 after seven passes (router)
+     - 13,596
+     - 92,511
+
 Records:
 
 - ``r1_first_synthesis.rst``: the first count, and why the window was set to 24 entries.
@@ -364,6 +376,8 @@ Records:
   sign-off.
 - ``r18_main_flow.rst``: the first clean route (0 violations after seven passes), the ECO stage's setup repair by
   Vt swap after sizing missed on the rerouted nets, and the sign-off.
+- ``r19_read_order.rst``: the repairs of the read order of fresh words and of the outstanding slot, their layout
+  from synthesis to the ECO stage, the two faults of that stage it found, and the mutant prover on the age matrix.
 
 RTL freeze
 ==========
