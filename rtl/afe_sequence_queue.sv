@@ -189,19 +189,17 @@ module afe_sequence_queue
   for (genvar i = 0; i < ADDRESS_ENTRIES; i++) begin : age_rows
     logic [63:0] older_column;               // [j]: j began to wait before i
 
-    always_ff @(posedge clk) begin
-      for (int j = i + 1; j < ADDRESS_ENTRIES; j++)
-        began_first[i][j] <= !waiting[j] || (waiting[i] && began_first[i][j]);
-    end
+    for (genvar j = 0; j < ADDRESS_ENTRIES; j++) begin : age_columns
+      if (j > i) begin : stored
+        always_ff @(posedge clk) begin
+          began_first[i][j] <= !waiting[j] || (waiting[i] && began_first[i][j]);
+        end
 
-    always_comb begin
-      for (int j = 0; j < ADDRESS_ENTRIES; j++) begin
-        if (j < i)
-          older_column[j] = began_first[j][i];
-        else if (j > i)
-          older_column[j] = !began_first[i][j];
-        else
-          older_column[j] = 1'b0;
+        assign older_column[j] = !began_first[i][j];
+      end else if (j < i) begin : mirrored
+        assign older_column[j] = began_first[j][i];
+      end else begin : diagonal
+        assign older_column[j] = 1'b0;
       end
     end
 
