@@ -24,7 +24,9 @@ and pass on it.
 
 Main's RTL moved on after the run started. ``f73f4e6`` declares the age matrix as a packed array, because read as
 an unpacked array it was a memory with a write port per bit, which the sign-off's mutant prover could not lower
-(below). The function is the same, but R19's netlist was synthesised from the earlier text.
+(below). ``e6611af`` writes its bits and columns in generate loops, because Icarus, which the four-state reset
+check uses, could not compile a loop variable as the packed array's outer index (CI's reset check failed on
+``e53ced7``). The function is the same, but R19's netlist was synthesised from the earlier text.
 
 Stages
 ------

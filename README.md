@@ -10,8 +10,8 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 **Status: not signed off.** The RTL on main carries two repairs made after R18's sign-off: the read scheduler reads
 fresh words (no op in the window, no RMW in flight) oldest first, by an age matrix over the 64 table entries, and a
 group slot is outstanding from the edge after its RMW's transfer. Their layout is run R19 (record R19), made from
-synthesis at `f74efac`, whose RTL differs from main's only in how the age matrix is declared (`f73f4e6`, the same
-function). R19's detailed route ended with 0 violations after seven passes, and its final database is at setup
+synthesis at `f74efac`, whose RTL differs from main's only in how the age matrix is written (`f73f4e6` and
+`e6611af`, the same function). R19's detailed route ended with 0 violations after seven passes, and its final database is at setup
 -16.1 ps and hold +4.2 ps at FF on the flow's extraction. Its ECO stage stopped twice, on two faults of the stage
 that are now repaired (`60c0a43`, `7772ce0`), and no sign-off of R19 has run. R18's sign-off (SIGNOFF PASS, record
 R18) is of the RTL before the repairs. Release 1.0 (tag `v1.0`, run R14) is not signed off.
