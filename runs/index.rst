@@ -334,12 +334,13 @@ the stage did not produce the figure.
    * - R19
      - ``d078fd2`` (read order of fresh words, slot outstanding at the transfer)
      - the layout of the two repairs from synthesis, at ``f74efac``; ``make groute``, then ``RECORD=1 make
-       signoff``, which stopped in the ECO stage (GRT-0116, then DRT-1231 with a failed retry); no sign-off
-     - -16.1 (final, flow's extraction)
-     - -0.07 (final)
-     - +4.2 (final, FF)
+       signoff``, which stopped twice in the ECO stage (GRT-0116, then DRT-1231 with a failed retry); the ECO
+       ran a third time with both fixed; no sign-off
+     - +6.4 (ECO, flow's extraction; final -16.1)
+     - 0 (ECO)
+     - +8.7 (ECO, FF)
      - 0
-     - 0 after seven passes (router)
+     - 0 after seven passes (router), 13 after the ECO's reroute
      - 13,596
      - 92,511
 

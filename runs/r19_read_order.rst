@@ -98,7 +98,32 @@ left 1,065 and then 18 violations, at about 42 GB. In the third pass the router 
 The stage's retry, which destroys the wires of such a pin's net and routes again, stripped the backslashes from
 the name, but the database keeps them: on R19's final database ``findInst`` finds the escaped name and not the
 other. The retry now looks up the name as printed first (``7772ce0``). The ECO started a third time at 16:13 with
-that change.
+that change. It stopped on the same pin, and the retry then found the instance and routed the net again::
+
+    eco: route attempt 1 stopped on 1 pins without access, their nets routed again: return_path.return_data\[63\]
+
+The router does not keep the wires of a pass that stops, so the retry routes all touched nets again from its first
+pass (652 violations at 70% of it, at 42 GB).
+
+The retry's passes left 1,089, then 13, 13 and 13 violations, and the stage ended at 17:40 (3 h 26 min after the
+final database, of which the third start took 1 h 27 min)::
+
+    setup_wns_ps.slow        6.4
+    hold_wns_ps.slow         29.8
+    hold_wns_ps.fast         8.7
+    vt_swapped_cells         130
+    rerouted_nets            219
+    router_violations        13
+
+The 13 markers are 5 shorts, 4 metal spacings, 3 end-of-line keep-outs and a cut spacing, on M2 near x = 216 to
+226 um and on M6 at y = 38.5 um. The worst setup path is again a clock-gate enable of the address table (+6.4 ps).
+The GDS and views began, and were stopped for CI's dry run before they ended. No sign-off of R19 has run.
+
+What is left for the next run of main:
+
+- The sign-off, which judges the 13 markers in its routing and DRC checks. They need a repair before a pass, for
+  example more reroute passes in the ECO stage or a scripted fix of those nets.
+- The push decode at the head of the scheduler's paths (above), and the area of the matrix.
 
 Mutants
 -------

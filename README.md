@@ -13,7 +13,8 @@ group slot is outstanding from the edge after its RMW's transfer. Their layout i
 synthesis at `f74efac`, whose RTL differs from main's only in how the age matrix is written (`f73f4e6` and
 `e6611af`, the same function). R19's detailed route ended with 0 violations after seven passes, and its final database is at setup
 -16.1 ps and hold +4.2 ps at FF on the flow's extraction. Its ECO stage stopped twice, on two faults of the stage
-that are now repaired (`60c0a43`, `7772ce0`), and no sign-off of R19 has run. R18's sign-off (SIGNOFF PASS, record
+that are now repaired (`60c0a43`, `7772ce0`). The third start ended at setup +6.4 ps and hold +8.7 ps at FF, with
+13 router violations left after the reroute of 219 nets, and no sign-off of R19 has run. R18's sign-off (SIGNOFF PASS, record
 R18) is of the RTL before the repairs. Release 1.0 (tag `v1.0`, run R14) is not signed off.
 
 On main's RTL the bench passes its 12 runs, and coverage and mutants pass (`make signoff-function`).
@@ -30,8 +31,8 @@ on main's RTL) or a check of main.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | +3.6 ps (`ingress.queue_count[3]` to the enable of `address_table.entries[18].head_gate`); R19: global route -1.6 ps, final database -16.1 ps at the payload macros' enables, +6.4 ps after the ECO's Vt swap on the final extraction | R18, R19 |
-| hold at FF | WNS >= 0 | +5.7 ps (`return_path.return_data[31]` to `return_path.queue_entry[1399]`), in both modes; R19's final database +4.2 ps on the flow's extraction | R18, R19 |
+| clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | +3.6 ps (`ingress.queue_count[3]` to the enable of `address_table.entries[18].head_gate`); R19: global route -1.6 ps, final database -16.1 ps at the payload macros' enables, +6.4 ps after the ECO (flow's extraction) | R18, R19 |
+| hold at FF | WNS >= 0 | +5.7 ps (`return_path.return_data[31]` to `return_path.queue_entry[1399]`), in both modes; R19's final database +4.2 ps and +8.7 ps after the ECO on the flow's extraction | R18, R19 |
 | latency, request to RMW, uncontended | at most 9 cycles | 9; under load, the bound of the interface's row "issue window full" holds in every request of `+test=fresh_stream` | main, bench |
 | throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | main, bench `+test=workload` |
 | outline | 2:1, long side north | 263.52 x 131.76 um core, 267.84 x 133.92 um die (35,869 um2, limit 35,870), frozen | R18 |
@@ -40,7 +41,7 @@ on main's RTL) or a check of main.
 | size | about 50,000 instances | 92,511 cells at synthesis (R18: 85,426), 100,751 on R19's final database, WINDOW_ENTRIES = 24 | R19 |
 | macros | 12 on the release's list | 8 x `fakeram7_128x64`, 2 x `fakeram7_256x32`, 2 x `fakeram7_64x256` | R18 |
 | pins | north in the tag pipeline's order, register port, clocks and scan west | as specified, held by `scripts/check_floorplan.tcl` | R18 |
-| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; 0 router violations; the sign-off's routing check 0 violations, 0 shorts, 0 opens; LVS 0 shorts, 0 opens; R19's route 0 violations after seven passes | R18, R19 |
+| routing layers | signals M1 to M7, grid on M8 and M9 | routed on M2 to M7; 0 router violations; the sign-off's routing check 0 violations, 0 shorts, 0 opens; LVS 0 shorts, 0 opens; R19's route 0 violations after seven passes, 13 after its ECO's reroute | R18, R19 |
 | DRC | the deck's rules | 0 violations on the 76 windows the deck ran (32,942 markers in the 16 rules that stock blocks break too, not judged) | R18 |
 | static IR drop | at most 2% per rail | VDD 1.19%, VSS 1.54% (an estimate: the macros draw the specification's assumed power) | R18 |
 | power | no limit; the sign-off reports it | 72.33 mW at TT on `test=workload` (the macros are an estimate as above) | R18 |
@@ -52,7 +53,8 @@ on main's RTL) or a check of main.
 ## Open items
 
 - A sign-off of main's RTL: one `make signoff` at one commit from a clean checkout, with the locked limits beside
-  it, then `signoff run --release` and a release of its views. R19 reached the ECO stage (record R19).
+  it, then `signoff run --release` and a release of its views. R19 ended its ECO stage with 13 router
+  violations, which need a repair first (record R19).
 - The read scheduler's paths to the payload macros are the worst from the tree stage on (R19's final database
   -16.1 ps). They start with a decode of the pushed entry that a one-hot register would remove; not tried.
 - The age matrix costs 2,016 flops, and main's netlist starts at 58.5% of the frozen outline, so the placer
