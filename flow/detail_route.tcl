@@ -33,6 +33,13 @@ puts "droute: non-default rule taken off $ruled nets"
 set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/droute_drc.rpt \
   -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
+# A route that ends with violations is started once more on its own result, at most twice: a new start
+# checks every tile again and reroutes the nets at each marker. On run R19's ECO database it took the
+# 13 violations that the last passes had left to none.
+for {set again 1} {$again <= 2 && [drt::detailed_route_num_drvs] > 0} {incr again} {
+  puts "droute: [drt::detailed_route_num_drvs] router violations left, so the route starts again on its result"
+  detailed_route {*}$route_options
+}
 
 set violations [drt::detailed_route_num_drvs]
 # A failed check below would make the stage's database go, so the pass's result is kept apart first.

@@ -212,11 +212,23 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
     error "eco: detailed route stopped on pins without access four times"
   }
 
+  # A route that ends with violations is started once more on its own result, at most twice. The
+  # router's last passes in run R19's ECO left 13 (shorts and spacings on M2 and M6); a new start on
+  # that database checked every tile again and ended with none, in 17 minutes (a probe at twelve
+  # threads on R19's ECO database, with the fillers taken out).
+  proc eco_route_clean {options} {
+    eco_route $options
+    for {set again 1} {$again <= 2 && [drt::detailed_route_num_drvs] > 0} {incr again} {
+      puts "eco: [drt::detailed_route_num_drvs] router violations left, so the route starts again on its result"
+      eco_route $options
+    }
+  }
+
   if {[dict size $touched]} {
     set route_options [list -droute_end_iter $droute_end_iter -output_drc $report_dir/eco_drc.rpt -verbose 1]
-    eco_route $route_options
+    eco_route_clean $route_options
     for {set round 0} {$round < 3 && [antenna_repair]} {incr round} {
-      eco_route $route_options
+      eco_route_clean $route_options
     }
     set router_violations [drt::detailed_route_num_drvs]
   }
