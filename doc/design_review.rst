@@ -292,4 +292,4 @@ the read scheduler, so it was reviewed in the same way.
      - medium
      - None in this change. A cheaper order, such as one queue of waiting entries per bank with one-hot heads, is
        open. The layout of the new netlist is judged by its own run.
-     - run R19 (synthesis, placement and the route)
+     - run R19 (synthesis, placement and the route); run R20 (the sign-off, SIGNOFF PASS)

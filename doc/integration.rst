@@ -11,8 +11,14 @@ specified in *Babusar-AFE interface*.
 Status
 ======
 
-The block is not signed off. These notes describe release 1.0, whose layout is run R14: ``make signoff`` on a
-clean checkout. Its detailed route stops after one pass of the router, the limit that lets the whole flow and the
+Run R20 (record R20) is the sign-off of the RTL as it stands, with the read order of fresh words and the
+outstanding slot repaired: ``RECORD=1 make signoff`` on a clean checkout of ``55ce4e2`` gave SIGNOFF PASS, with
+every own check passing. Setup at SS is +7.0 ps, hold at FF +5.3 ps, power 75.96 mW on the sustained workload at
+TT, and the IR drop 1.64% (VDD) and 1.23% (VSS). R20's views are built by ``make views`` from its ECO database.
+They are not released. The rest of these notes gives R14's figures where no other run is named; they are not
+brought to R20.
+
+Release 1.0 is not signed off. Its layout is run R14: ``make signoff`` on a clean checkout. Its detailed route stops after one pass of the router, the limit that lets the whole flow and the
 sign-off end inside one working session, and that pass left 30,736 violations. The sign-off of R14 therefore fails
 on routing, DRC and LVS, and on the other items that ``signoff/pending`` lists with their figures. Two faults of
 the flow that R14's sign-off found bear on these views: the tree's 3,099 buffers have no supply net in the

@@ -343,6 +343,17 @@ the stage did not produce the figure.
      - 0 after seven passes (router), 13 after the ECO's reroute
      - 13,596
      - 92,511
+   * - R20
+     - ``9559b48`` (main's RTL, the age matrix in generate loops)
+     - ``RECORD=1 make signoff`` on a clean clone at ``55ce4e2`` from the global route of ``make groute`` at
+       ``9559b48`` (the same files for those stages); SIGNOFF PASS, 28 passed, own checks 0 failed
+     - +7.0 (sign-off; final -25.8)
+     - 0 (sign-off)
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 after six passes (router), 0 after the ECO's reroute; sign-off 0
+     - 13,598
+     - 92,425
 
 Records:
 
@@ -379,6 +390,8 @@ Records:
   Vt swap after sizing missed on the rerouted nets, and the sign-off.
 - ``r19_read_order.rst``: the repairs of the read order of fresh words and of the outstanding slot, their layout
   from synthesis to the ECO stage, the two faults of that stage it found, and the mutant prover on the age matrix.
+- ``r20_signoff.rst``: main's RTL from synthesis to SIGNOFF PASS from a clean checkout, the route that starts
+  again on its own result, and the ECO stage's Vt swaps and reroute.
 
 RTL freeze
 ==========
