@@ -66,11 +66,13 @@ The ECO stage ran from 20:33 to 21:23 on the final database's parasitics:
    * - step
      - result
    * - slew repair (10% margin)
-     - one slew miss, one buffer, on the address net of bank 0's payload macros; setup -25.8 ps to -9.5 ps
+     - one slew miss, repaired by one buffer (``wire23451``, ``BUFx16f``); setup read -9.5 ps after it, from
+       -25.8 ps
    * - setup, Vt swap round 1
      - -9.5 ps to +7.1 ps with 19 swaps
    * - hold (10 ps margin)
-     - 126 endpoints under the margin, 2 delay cells inserted, the rest left under the margin but met
+     - 126 endpoints under the margin, the worst at bank 0's payload address pins; 98 delay cells (the
+       netlist's new ``hold`` cells; the resizer's summary line counts 2), some endpoints left under the margin
        (RSZ-0064)
    * - reroute
      - 196 nets, 410, 10, 8 and 0 violations in passes 0 to 3, 31 min 34 s at 8 threads (peak 42.2 GB)
