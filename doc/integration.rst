@@ -11,37 +11,18 @@ specified in *Babusar-AFE interface*.
 Status
 ======
 
-Run R20 (record R20) is the sign-off of the RTL as it stands, with the read order of fresh words and the
-outstanding slot repaired: ``RECORD=1 make signoff`` on a clean checkout of ``55ce4e2`` gave SIGNOFF PASS, with
-every own check passing. Setup at SS is +7.0 ps, hold at FF +5.3 ps, power 75.96 mW on the sustained workload at
-TT, and the IR drop 1.64% (VDD) and 1.23% (VSS). R20's views are built by ``make views`` from its ECO database.
-They are not released. The rest of these notes gives R14's figures where no other run is named; they are not
-brought to R20.
+These notes describe the views of run R20 (record R20): ``RECORD=1 make signoff`` on a clean
+checkout of ``55ce4e2``, with the locked limits beside it. Its sign-off gives SIGNOFF PASS, with every own check
+passing: setup at SS +7.0 ps, hold at FF +5.3 ps, routing, DRC and LVS clean, 75.96 mW on the sustained workload at
+TT and an IR drop of 1.64% (VDD) and 1.23% (VSS). ``signoff run --release`` has not yet run on R20, and its views are not released. Its RTL carries the read order of fresh words
+and the outstanding slot repaired after run R18.
 
-Release 1.0 is not signed off. Its layout is run R14: ``make signoff`` on a clean checkout. Its detailed route stops after one pass of the router, the limit that lets the whole flow and the
-sign-off end inside one working session, and that pass left 30,736 violations. The sign-off of R14 therefore fails
-on routing, DRC and LVS, and on the other items that ``signoff/pending`` lists with their figures. Two faults of
-the flow that R14's sign-off found bear on these views: the tree's 3,099 buffers have no supply net in the
-netlists, and the scan restitch moved one functional input, so the final netlist differs from the RTL in 9
-registers (record R14).
+Release 1.0 (run R14) is of the RTL before those repairs, and is not signed off: its one-pass route left 30,736
+violations, and its views carry two faults of the flow that later runs repaired, the tree's buffers without supply
+nets in the netlists and one functional input moved by the scan restitch (record R14).
 
-Run R15 (record R15) ran main's flow with both faults fixed and no other change. Its sign-off passes everything
-but routing, DRC and LVS, which stay open on the one-pass route: setup +13.2 ps and hold +1.1 ps, the final
-netlist equal to the RTL, every supply pin on its net, 72.07 mW on the sustained workload at TT and an IR drop of
-1.25% (VDD) and 1.48% (VSS). R15's views are not released; where this document gives a figure of R15, it says so.
-
-Run R17 (record R17) routes the tree's root nets at the default rule and gives the router seven passes: its route
-ended with 5 violations, and its sign-off found LVS clean and 5 routing markers at the stacked macros. Setup is
-+8.3 ps, but hold at FF is -1.4 ps on 2 endpoints and 26 pins exceed the slew limit at FF, because its ECO stage
-repaired nothing on a route with violations left. R17's views are not released either.
-
-Run R18 (record R18) is the first whose route ends clean (0 violations after seven passes) and whose ECO stage
-repairs timing, by Vt swap for setup and delay cells for hold. Its sign-off gives SIGNOFF PASS, with every own check passing. R18's views are
-built by ``make views`` from its ECO database but are not released, and the rest of these notes still gives R14's
-figures where no other run is named.
-
-The views of R14 serve chip floorplanning, grid planning and early timing. They are not for tape-out. Every figure
-below is from R14 (its sign-off report and flow reports) unless another run is named.
+The macros' timing view is typical only, so every figure on a path that touches a macro is an estimate (see
+Macros). Every figure below is from R20 (its sign-off report, flow reports and views) unless another run is named.
 
 Outline
 =======
@@ -73,7 +54,7 @@ Pins
 
 Every signal pin sits on the die edge and is 0.4 um deep. North pins alternate between M5 and M7, west pins between
 M4 and M6. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um. The positions below are read from the
-LEF of R14's database (they are the same in every run since R10).
+LEF of R20's views (they are the same in every run since R10).
 
 North edge
 ----------
@@ -160,7 +141,7 @@ Clocks
    * - ``clk``
      - 1.25 ns (800 MHz)
      - 10 ns
-     - chains 0 to 6 (19,605 flops) and the 12 macros
+     - chains 0 to 6 (21,629 flops) and the 12 macros
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
@@ -180,36 +161,36 @@ and the spread of the port registers around that mean:
    :header-rows: 1
    :widths: 22 13 13 13 39
 
-   * - figure (R14 sign-off)
+   * - figure (R20 sign-off)
      - SS
      - TT
      - FF
      - limit
    * - ``clk`` mean arrival at the registers (ps)
-     - 419.1
-     - 304.2
-     - 241.1
+     - 452.5
+     - 330.1
+     - 263.7
      -
    * - ``clk`` port registers, largest offset from the mean (ps)
      - 24.4
-     - 19.0
-     - 16.3
-     - 62.5, over 550 port registers
+     - 20.1
+     - 17.8
+     - 62.5, over 548 port registers
    * - ``cfg_clk`` mean arrival at the registers (ps)
-     - 95.8
-     - 70.0
-     - 55.9
+     - 103.9
+     - 74.6
+     - 58.4
      -
    * - ``cfg_clk`` port registers, largest offset from the mean (ps)
-     - 3.4
-     - 3.1
-     - 3.1
+     - 2.4
+     - 2.2
+     - 2.1
      - 500, over 45 port registers
 
-The sign-off reports 62.7 ps of clock skew and a clock slew of 33.6 ps at worst at TT (limit 60 ps). The Liberty
-view written from R14's database gives, at SS, ``clk`` a clock tree path of 302.6 ps (min, rise) to 415.7 ps
-(max, fall) and ``cfg_clk`` 61.5 to 79.4 ps, and at FF ``clk`` 194.7 to 251.0 ps and ``cfg_clk`` 41.3 to
-52.1 ps. These spans include the 5% OCV.
+The sign-off reports 68.8 ps of clock skew and a clock slew of 40.8 ps at worst at TT (limit 60 ps). The Liberty
+view written from R20's database gives, at SS, ``clk`` a clock tree path of 322.9 ps (min, rise) to 453.6 ps
+(max, fall) and ``cfg_clk`` 63.9 to 79.0 ps, and at FF ``clk`` 205.8 to 283.2 ps and ``cfg_clk`` 43.0 to
+50.8 ps. These spans include the 5% OCV.
 
 Port budgets
 ============
@@ -315,7 +296,7 @@ them. Against the block's netlist they reproduce the sign-off's budgets. Against
 from the clock pin, an input budget B corresponds to an input delay of B plus the mean arrival at that corner, and
 an output budget B to an output delay of B minus it.
 
-Timing at the ports in R14's sign-off:
+Timing at the ports in R20's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -325,18 +306,18 @@ Timing at the ports in R14's sign-off:
      - SS (ns)
      - TT (ns)
      - FF (ns)
-   * - output setup, worst (``scan_out[6]``)
+   * - output setup, worst (``scan_out[5]``)
      - +0.199
-     - +0.305
-     - +0.363
-   * - output hold, worst (``rmw_data[179]``)
-     - +0.064
-     - +0.043
-     - +0.026
+     - +0.312
+     - +0.376
+   * - output hold, worst (``rmw_data[149]``)
+     - +0.065
+     - +0.040
+     - +0.025
    * - reset recovery (``rst_n``)
-     - +1.142
-     - +1.181
-     - +1.199
+     - +1.168
+     - +1.198
+     - +1.210
 
 Resets
 ======
@@ -380,28 +361,27 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the chains s
    * - chain
      - clock
      - ports
-     - flops (R14)
+     - flops (R20)
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 2,800 (chains 0 and 3), 2,801 (the others)
+     - 3,089 (chain 0), 3,090 (the others)
    * - 7
      - ``cfg_clk``
      - ``scan_in[7]`` to ``scan_out[7]``
      - 57
 
-The chains hold 19,662 of the block's 19,668 flops. The other six, in the reset synchronisers, have an asynchronous
+The chains hold 21,686 of the block's 21,692 flops. The other six, in the reset synchronisers, have an asynchronous
 reset and stay off the chains. The chains are stitched by location after placement and again by clock leaf after
-the tree, so their order is not fixed and a test pattern set must be generated from the final netlist. R14's scan
-shift simulation passed through all eight chains. In R14 the restitch after the tree also moved one functional
-input onto another register (``ingress.pin_request[61]``; see Status), so R14's final netlist is not functionally
-equal to the RTL.
+the tree, so their order is not fixed and a test pattern set must be generated from the final netlist. R20's scan
+shift check passed through all eight chains, and its final netlist equals the RTL in every register (the sign-off's
+``rtl`` and ``equiv`` checks).
 
 The tester may change ``scan_en`` at most once per shift cycle, within the 4,000 ps budget after the clock edge.
 The ``shift`` constraints leave ``scan_en`` free and time its tree to every SE pin within the rest of that 10 ns
-cycle. In R14's sign-off (``shift``, SS) the worst setup path in ``shift`` runs from ``scan_en`` to
-``address_table.entries[32].stored_tail[3]``'s SE pin with 2.897 ns of slack (3.664 ns at TT, 4.092 ns at FF),
-and no pin is over the slew limit at SS.
+cycle. In R20's sign-off (``shift``, SS) the worst setup path in ``shift`` runs from ``scan_en`` to
+``sequence_queue.age_rows[21].older_column[10]``'s SE pin with 4.436 ns of slack (4.841 ns at TT, 5.041 ns at
+FF), and no pin is over the slew limit at any corner.
 
 Supplies
 ========
@@ -436,9 +416,8 @@ analysed at, these feed points, which are integration requirements:
   120 points on VDD and 104 on VSS.
 
 The static drop limit is 2% per rail, counted from these points down to the cells. The drop from the package to
-the bumps belongs to the chip's share of the budget. R14's sign-off could not run its power and IR checks, since
-they take their activity from the sustained workload on the final netlist, which fails there (see Status). The
-last routed figures are R10's sign-off IR check (TT, 0.7 V, the sustained workload):
+the bumps belongs to the chip's share of the budget. R20's sign-off IR check (TT, 0.7 V, the sustained workload on
+the final netlist) read:
 
 .. list-table::
    :header-rows: 1
@@ -449,51 +428,23 @@ last routed figures are R10's sign-off IR check (TT, 0.7 V, the sustained worklo
      - share of the 2%
      - worst point
    * - VDD
-     - 6.35 mV (0.91%)
-     - 45%
-     - payload bank 1, ``lower_high`` (130.93, 11.90) um
+     - 11.5 mV (1.64%)
+     - 82%
+     - ``hold23206``, a delay cell at (2.46, 96.93) um
    * - VSS
-     - 6.20 mV (0.89%)
-     - 44%
-     - payload bank 0, ``upper_high`` (85.49, 11.52) um
+     - 8.6 mV (1.23%)
+     - 61%
+     - ``hold20838``, a delay cell at (37.94, 73.98) um
 
-These figures are for R10's grid, whose core M7 straps are one of each rail every 2.7 um with two-cut stacks. The
-flow's grid from commit ``eb007e3`` on has one M7 strap of each rail every 10.8 um and one cut a layer in the rail
-stacks, which frees routing tracks; the M8 and M9 straps above are unchanged. The sign-off IR check on R10's routed
-database with that grid in place of its own (specification, power grid section) read:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 18 50
-
-   * - rail
-     - drop
-     - share of the 2%
-     - worst point
-   * - VDD
-     - 6.41 mV (0.92%)
-     - 46%
-     - payload bank 1, ``lower_high`` (130.93, 11.90) um
-   * - VSS
-     - 8.43 mV (1.20%)
-     - 60%
-     - a clock leaf buffer at (149.42, 55.08) um
-
-R14 is routed on this grid, but its IR check did not run, so these are estimates on R10's cells and wires. The macros are counted at
-estimated powers, so the drop is an estimate as well.
-
-R15, routed on the same grid, read 8.78 mV (1.25%) on VDD at ``place14025`` (146.83, 44.01) um and 10.3 mV
-(1.48%) on VSS at the clock buffer of metadata bank 0 (105.62, 42.66) um, with the same sources, workload and
-macro powers.
+The core's M7 straps are one of each rail every 10.8 um, with one cut a layer in the rail stacks (the flow's grid
+from commit ``eb007e3`` on); the M8 and M9 straps are those above. The macros are counted at estimated powers, so
+the drop is an estimate as well.
 
 Power
 =====
 
-R14's sign-off could not run its power check (see Supplies). R15's ran it on the same workload: 72.07 mW at TT
-(279.06 nJ over 3,872 ns), of which the macros 44.18 mW (estimated powers), the clock 7.05 mW and leakage
-1.74 mW. The sign-off power check of R10 took the activity of the testbench's sustained workload (one request, one RMW and
-one response per cycle, 3,872 ns) and computed power in ``func`` at TT on the routed netlist. The run used
-283.2 nJ:
+R20's sign-off power check took the activity of the testbench's sustained workload (one request, one RMW and one
+response per cycle, 3,872 ns) and computed power in ``func`` at TT on the final netlist. The run used 294.1 nJ:
 
 .. list-table::
    :header-rows: 1
@@ -504,16 +455,16 @@ one response per cycle, 3,872 ns) and computed power in ``func`` at TT on the ro
    * - macros
      - 44.18
    * - combinational
-     - 11.27
+     - 11.48
    * - sequential
-     - 9.80
+     - 11.95
    * - clock tree
-     - 7.90
+     - 8.36
    * - total
-     - 73.14
+     - 75.96
 
-Leakage is 1.73 mW of the total. The activity comes from a simulation without cell delays, so glitch power is left
-out. The macro power is what the macros' Liberty states and is an estimate.
+Leakage is 1.75 mW of the total. The activity comes from a simulation without cell delays, so glitch power is left
+out. The macro power is what the macros' Liberty and the specification's assumed power state, and is an estimate.
 
 Macros
 ======
@@ -532,15 +483,15 @@ Macros
      - FN
    * - ``return_path.group_store.upper``
      - ``fakeram7_64x256``
-     - 2.160, 47.904
+     - 2.160, 48.096
      - FN
    * - ``sequence_queue.banks[0].payload.lower_high``, ``lower_low``
      - ``fakeram7_128x64``
-     - 50.410, 1.104 and 22.704
+     - 50.410, 1.104 and 22.896
      - FN
    * - ``sequence_queue.banks[0].payload.upper_high``, ``upper_low``
      - ``fakeram7_128x64``
-     - 77.130, 1.104 and 22.704
+     - 77.130, 1.104 and 22.896
      - N
    * - ``sequence_queue.banks[0].metadata.macro``
      - ``fakeram7_256x32``
@@ -552,11 +503,11 @@ Macros
      - N
    * - ``sequence_queue.banks[1].payload.lower_high``, ``lower_low``
      - ``fakeram7_128x64``
-     - 122.570, 1.104 and 22.704
+     - 122.570, 1.104 and 22.896
      - FN
    * - ``sequence_queue.banks[1].payload.upper_high``, ``upper_low``
      - ``fakeram7_128x64``
-     - 149.290, 1.104 and 22.704
+     - 149.290, 1.104 and 22.896
      - N
 
 The macros come from the memory release, which withdraws ``fakeram_256x128`` and ``fakeram_256x64``. Note that:
@@ -565,7 +516,7 @@ The macros come from the memory release, which withdraws ``fakeram_256x128`` and
   that touches a macro (the read paths, the macro inputs, and the block's Liberty arcs through them) is an
   estimate.
 * The platform has no layout for them, so the block's GDS holds them as empty cells. The chip must merge the
-  released layouts at these instances, and R14's DRC and LVS took them as black boxes by their LEF pins.
+  released layouts at these instances, and R20's DRC and LVS took them as black boxes by their LEF pins.
 * Their clock pins are sinks of the ``clk`` tree, balanced with the registers.
 
 Hand-off views
@@ -603,15 +554,15 @@ took the slow clock-to-output. The ports' driving cell is left out of them, sinc
 every arc, clock pins included. The SDC views keep it.
 
 The SPEF comes from OpenROAD's extraction with the platform's rules, which is how the sign-off extracts. ASAP7 has
-one set of rules, so both files hold the same parasitics. In R14 each differs from the sign-off's SPEF (SS, TT and
+one set of rules, so both files hold the same parasitics. In R20 each differs from the sign-off's SPEF (SS, TT and
 FF alike) only in its date line.
 
-In the SDC views of R14 the reference registers are ``address_table.entries[43].stored_address[11]`` for ``clk``
-and ``cfg_reset`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own, so a port path timed
+In the SDC views of R20 the reference registers are ``address_table.entries[46].stored_address[32]`` for ``clk``
+and ``register_port.request_index[0]`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own, so a port path timed
 with the views can differ slightly from the sign-off's figure. The macro derates appear twice in the SDC views,
 once for each corner's copy of the macro libraries.
 
-In R14, ``make signoff`` built the views from a clean checkout (OpenROAD at 8 threads, the sessions one after the
+In R20, ``make signoff`` built the views from a clean checkout (OpenROAD at 8 threads, the sessions one after the
 other, times from the logs' dates):
 
 .. list-table::
@@ -623,13 +574,13 @@ other, times from the logs' dates):
      - time
    * - ``slow``
      - SPEF, Liberty, netlists, LEF
-     - 3 min 15 s
+     - 2 min 47 s
    * - ``fast``
      - SPEF, Liberty
-     - 3 min 16 s
+     - 2 min 40 s
    * - ``func``, ``shift``
      - SDC
-     - 2 min 48 s, 2 min 36 s
+     - 2 min 6 s, 2 min 8 s
    * - ``make views`` in all, after the GDS
      -
-     - 11 min 55 s
+     - 9 min 41 s

@@ -345,8 +345,9 @@ the stage did not produce the figure.
      - 92,511
    * - R20
      - ``9559b48`` (main's RTL, the age matrix in generate loops)
-     - ``RECORD=1 make signoff`` on a clean clone at ``55ce4e2`` from the global route of ``make groute`` at
-       ``9559b48`` (the same files for those stages); SIGNOFF PASS, 28 passed, own checks 0 failed
+     - a clean clone: ``make groute`` from ``9559b48``, moved to ``55ce4e2`` during global placement (only the
+       route and ECO scripts differ), then ``RECORD=1 make signoff`` at ``55ce4e2``; SIGNOFF PASS, 28 passed, own
+       checks 0 failed
      - +7.0 (sign-off; final -25.8)
      - 0 (sign-off)
      - +5.3 (sign-off, FF)

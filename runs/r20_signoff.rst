@@ -3,11 +3,11 @@ R20: main's RTL from synthesis to the sign-off, from a clean checkout
 =====================================================================
 
 R20 is the layout of main's RTL, with the read order of fresh words and the outstanding slot repaired (record
-R19), from a fresh clone with an empty build folder and the locked limits beside it. ``make groute`` ran on the
-clone at ``9559b48`` from 18:10 on 26 December. At 19:28 the clone was moved to ``55ce4e2`` (``git pull``), which
-changes only ``flow/detail_route.tcl`` and ``flow/eco.tcl``, files that no stage up to global route reads, and
-``RECORD=1 make signoff`` took over from the global-route database, so every stage from the detailed route on ran
-from the files of ``55ce4e2``. Stages ran at 8 threads and the detailed route at 12.
+R19), from a fresh clone with an empty build folder and the locked limits beside it. ``make groute`` started on the
+clone at ``9559b48`` at 18:10 on 26 December. At 18:32, during global placement, the clone was moved to ``55ce4e2``
+(``git pull``), which changes only ``flow/detail_route.tcl`` and ``flow/eco.tcl``, files that no stage up to global
+route reads. ``RECORD=1 make signoff`` took over from the global-route database at 19:24, so every stage from the
+detailed route on ran from the files of ``55ce4e2``, and the earlier ones from files of the same content. Stages ran at 8 threads and the detailed route at 12.
 
 ``55ce4e2`` is the one change to the flow since R19: a detailed route that ends with violations starts again on its
 own result, at most twice, in the route stage and in the ECO stage's reroute. R19's ECO reroute had left 13
@@ -85,10 +85,10 @@ The GDS and the views followed (21:23 to 21:33).
 The sign-off
 ------------
 
-``make signoff`` ended at 22:21 (2 h 54 min after it took over at global route) with "SIGNOFF PASS afe: 28
+``make signoff`` ended at 22:18 (2 h 54 min after it took over at global route) with "SIGNOFF PASS afe: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record" and "signoff: 0 failed, 0 open" for the
 own checks. The lock check compared the locked limits beside the clone and passed. ``record`` wrote the run's
-figures to ``runs/signoff.csv``. The sign-off run itself took 48 min at eight checks at a time.
+figures to ``runs/signoff.csv``. The sign-off run itself took 44 min at eight checks at a time.
 
 .. list-table::
    :header-rows: 1

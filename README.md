@@ -9,8 +9,8 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 
 **Status: signed off at `55ce4e2` (run R20).** `RECORD=1 make signoff` on a fresh clone with an empty build folder
 and the locked limits beside it gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable), with every own check passing (record R20). Synthesis to global route ran at `9559b48`,
-whose files for those stages equal `55ce4e2`'s; every later stage ran at `55ce4e2`. `signoff run --release` has not yet run on R20, and no release of its views has been made.
+record not applicable), with every own check passing (record R20). The clone started `make groute` at `9559b48`
+and moved to `55ce4e2` during global placement; the two differ only in the route and ECO scripts. `signoff run --release` has not yet run on R20, and no release of its views has been made.
 
 The RTL carries two repairs made after R18's sign-off: the read scheduler reads fresh words (no op in the window, no
 RMW in flight) oldest first, by an age matrix over the 64 table entries, and a group slot is outstanding from the
