@@ -11,10 +11,10 @@ specified in *Babusar-AFE interface*.
 Status
 ======
 
-These notes describe the views of run R20 (record R20): ``RECORD=1 make signoff`` on a clean
+These notes describe release 1.1 (tag ``v1.1``), whose layout is run R20 (record R20): ``RECORD=1 make signoff`` on a clean
 checkout of ``55ce4e2``, with the locked limits beside it. Its sign-off gives SIGNOFF PASS, with every own check
 passing: setup at SS +7.0 ps, hold at FF +5.3 ps, routing, DRC and LVS clean, 75.96 mW on the sustained workload at
-TT and an IR drop of 1.64% (VDD) and 1.23% (VSS). ``signoff run --release`` has not yet run on R20, and its views are not released. Its RTL carries the read order of fresh words
+TT and an IR drop of 1.64% (VDD) and 1.23% (VSS). ``signoff run --release`` on the same build gave SIGNOFF PASS as well. Its RTL carries the read order of fresh words
 and the outstanding slot repaired after run R18.
 
 Release 1.0 (run R14) is of the RTL before those repairs, and is not signed off: its one-pass route left 30,736

@@ -347,7 +347,7 @@ the stage did not produce the figure.
      - ``9559b48`` (main's RTL, the age matrix in generate loops)
      - a clean clone: ``make groute`` from ``9559b48``, moved to ``55ce4e2`` during global placement (only the
        route and ECO scripts differ), then ``RECORD=1 make signoff`` at ``55ce4e2``; SIGNOFF PASS, 28 passed, own
-       checks 0 failed
+       checks 0 failed; ``--release`` SIGNOFF PASS, 29 passed; release 1.1
      - +7.0 (sign-off; final -25.8)
      - 0 (sign-off)
      - +5.3 (sign-off, FF)
@@ -392,7 +392,7 @@ Records:
 - ``r19_read_order.rst``: the repairs of the read order of fresh words and of the outstanding slot, their layout
   from synthesis to the ECO stage, the two faults of that stage it found, and the mutant prover on the age matrix.
 - ``r20_signoff.rst``: main's RTL from synthesis to SIGNOFF PASS from a clean checkout, the route that starts
-  again on its own result, and the ECO stage's Vt swaps and reroute.
+  again on its own result, the ECO stage's Vt swaps and reroute, and the release run of release 1.1.
 
 RTL freeze
 ==========

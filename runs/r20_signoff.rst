@@ -145,10 +145,18 @@ and +532.0 ps, metadata +260.1 and +284.5 ps, group store +614.8 ps; macro input
 The sign-off's setup at SS equals the flow's +7.0 ps on its own extraction, and its hold at FF (+5.3 ps) the flow's
 too.
 
+The release run
+---------------
+
+``signoff run signoff/afe.toml --release -j 12`` on the same build and the same checkout (moved to ``46ba0ea``,
+which adds only ``runs/signoff.csv`` as the RECORD run wrote it) ran from 22:20 to 22:59 with its own output
+folder. It ended with "SIGNOFF PASS afe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults":
+the same figures, and ``record`` passing with every recorded figure within its bound. Release 1.1 (tag ``v1.1``)
+is this layout.
+
 Open after R20
 --------------
 
-- ``signoff run --release`` on R20's build, and a release of its views.
 - Setup is +7.0 ps and hold +5.3 ps at FF on the flow's extraction. The scheduler's paths to the payload macros
   start with the decode of ``push_entry``, which a one-hot register of the pushed entry would take off; not tried.
 - The route peaked at 39.8 GB and the ECO's reroute at 42.2 GB of the machine's 47 GB.

@@ -9,8 +9,11 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 
 **Status: signed off at `55ce4e2` (run R20).** `RECORD=1 make signoff` on a fresh clone with an empty build folder
 and the locked limits beside it gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable), with every own check passing (record R20). The clone started `make groute` at `9559b48`
-and moved to `55ce4e2` during global placement; the two differ only in the route and ECO scripts. `signoff run --release` has not yet run on R20, and no release of its views has been made.
+record not applicable), with every own check passing (record R20). The clone started `make groute` at `9559b48` and
+moved to `55ce4e2` during global placement; the two differ only in the route and ECO scripts. `signoff run
+signoff/afe.toml --release` on the same build then gave SIGNOFF PASS (29 passed, with `record` within its bounds of
+`runs/signoff.csv`). Release 1.1 (tag `v1.1`) is this layout: its RTL, constraints and flow are those of `55ce4e2`,
+and its views are those that `make views` builds (`doc/integration.rst`).
 
 The RTL carries two repairs made after R18's sign-off: the read scheduler reads fresh words (no op in the window, no
 RMW in flight) oldest first, by an age matrix over the 64 table entries, and a group slot is outstanding from the
@@ -47,7 +50,6 @@ Figures are from R20's sign-off (`make signoff` at `55ce4e2`) unless the row nam
 
 ## Open items
 
-- `signoff run --release` on R20, and a release of its views with the integration notes brought to R20.
 - The read scheduler's paths to the macros are the worst from the tree stage on (R20's final database -25.8 ps,
   +7.0 ps after the ECO's Vt swaps). They start with a decode of the pushed entry that a one-hot register would
   remove; not tried.
