@@ -146,7 +146,7 @@ module afe_sequence_queue
   // READ SCHEDULER
   // Fresh addresses (no op in the window, no RMW in flight) are read first, oldest first, and
   // may use the last four window entries. The others are read in round-robin order in cycles
-  // with no fresh address waiting.
+  // in which the oldest fresh address cannot be read.
   // The grants are one-hot straight from AND-OR terms, so neither an index nor its decode sits
   // between the table state and the bank address.
   logic [OCCUPANCY_BITS-1:0] occupancy;       // window entries used or being read, frees one cycle late
@@ -155,7 +155,7 @@ module afe_sequence_queue
   logic [63:0]  older_waiting;
   logic [63:0]  oldest_waiting;
   logic [63:0]  fresh_grant;
-  logic         fresh_pending;
+  logic         fresh_take;
   logic [63:0]  priority_mask;
   logic [63:0]  candidates [2];               // other above the last grant, other
   logic [63:0]  candidate_below [2];
@@ -207,18 +207,19 @@ module afe_sequence_queue
   end
 
   always_comb begin
-    // Only the oldest fresh address is read, so no younger one passes it while a push holds its
-    // bank. The address allocated by the last push is read from the copy, whatever its bank.
+    // The oldest fresh address is read whenever it can be. While a push holds its bank, the
+    // round-robin grant reads another address instead, so the read port stays in use. The
+    // address allocated by the last push is read from the copy, whatever its bank.
     oldest_waiting = waiting & ~older_waiting;
-    fresh_grant = oldest_waiting & (eligible | entry_new);
-    fresh_pending = fresh_allowed && waiting != 64'd0;
+    fresh_grant = fresh_allowed ? oldest_waiting & (eligible | entry_new) : 64'd0;
+    fresh_take = fresh_grant != 64'd0;
 
     candidates[0] = eligible & priority_mask;
     candidates[1] = eligible;
     for (int k = 0; k < 2; k++)
       candidate_any[k] = other_allowed && (candidate_below[k][63] || candidates[k][63]);
-    candidate_use[0] = !fresh_pending && candidate_any[0];
-    candidate_use[1] = !fresh_pending && !candidate_any[0] && candidate_any[1];
+    candidate_use[0] = !fresh_take && candidate_any[0];
+    candidate_use[1] = !fresh_take && !candidate_any[0] && candidate_any[1];
 
     other_grant = 64'd0;
     grant_below = 64'd0;
@@ -228,9 +229,9 @@ module afe_sequence_queue
         grant_below = grant_below | candidate_below[k];
       end
     end
-    read_grant = fresh_pending ? fresh_grant : other_grant;
-    read_valid = fresh_pending ? fresh_grant != 64'd0 : candidate_any != 2'd0;
-    read_bypass = fresh_pending && (oldest_waiting & entry_new) != 64'd0;
+    read_grant = fresh_grant | other_grant;
+    read_valid = fresh_take || candidate_any != 2'd0;
+    read_bypass = fresh_allowed && (oldest_waiting & entry_new) != 64'd0;
 
     grant_index = 6'd0;
     for (int i = 0; i < ADDRESS_ENTRIES; i++) begin
