@@ -2636,6 +2636,89 @@ module afe_tb;
     fresh_stream_dense_stalls();
   endtask
 
+  // REPEATED WORDS AT FULL RATE
+  // Relaxed 64-bit adds whenever the sender holds a credit, each to a new word or, one time in ten, to the word of
+  // the request before it.
+  task automatic test_repeat_rate();
+    int     first;
+    int     total;
+    longint word;
+    int     credit_low;
+    bank_latency_min = 24;
+    bank_latency_max = 24;
+    error_percent = 0;
+
+    // stream with repeats
+    total = 12500;
+    first = ops.size();
+    for (int i = 0; i < total; i++) begin
+      if (i == 0 || !chance(10))
+        word = fresh_word();
+      send_queue.push_back(make_request(word, 1'b1, 1'b0, OP_ADD, 2'd0));
+    end
+
+    // warm-up and window from the first acceptance
+    while (ops.size() <= first || !ops[first].accepted)
+      step();
+    window_start = ops[first].accept_edge + 2000;
+    window_end = window_start + 10000;
+
+    // req_credit seen here is sampled at the next edge
+    credit_low = 0;
+    while (edge_count + 1 < window_end) begin
+      if (edge_count + 1 >= window_start && !req_credit)
+        credit_low++;
+      step();
+    end
+    if (send_queue.size() == 0)
+      fail("testbench: the sender ran out of requests before the end of the window");
+    send_queue.delete();
+    drain();
+
+    // rates and what the repeats met
+    begin
+      int req_rate;
+      int rmw_rate;
+      int rsp_rate;
+      int repeats;
+      int repeats_behind_rmw;
+      int idle_latency;
+      repeats = 0;
+      repeats_behind_rmw = 0;
+      idle_latency = -1;
+      for (int i = first; i < ops.size(); i++) begin
+        if (!ops[i].accepted || ops[i].accept_edge < window_start || ops[i].accept_edge >= window_end)
+          continue;
+        if (ops[i].uncontended && ops[i].latency > idle_latency)
+          idle_latency = ops[i].latency;
+        if (i == first || ops[i].word != ops[i - 1].word)
+          continue;
+        repeats++;
+        // The RMW of an older op counts as in flight from its pick, 4 edges before rmw_valid shows it.
+        for (int j = i - 1; j >= first && ops[j].word == ops[i].word; j--)
+          if (ops[j].rmw >= 0 && rmws[ops[j].rmw].visible_edge - 4 <= ops[i].accept_edge &&
+              (!rmws[ops[j].rmw].returned || rmws[ops[j].rmw].return_edge >= ops[i].accept_edge)) begin
+            repeats_behind_rmw++;
+            break;
+          end
+      end
+      req_rate = window_req * 1000 / 10000;
+      rmw_rate = window_rmw * 1000 / 10000;
+      rsp_rate = window_rsp * 1000 / 10000;
+      $display("FIGURE repeat_req_per_kcycle %0d", req_rate);
+      $display("FIGURE repeat_rmw_per_kcycle %0d", rmw_rate);
+      $display("FIGURE repeat_rsp_per_kcycle %0d", rsp_rate);
+      $display("NOTE repeat rate: req_credit low in %0d of the window's 10000 cycles", credit_low);
+      $display("NOTE repeat rate: %0d requests, %0d RMWs and %0d responses in the window, %0d repeats, %0d of them accepted with an RMW of their word in flight",
+               window_req, window_rmw, window_rsp, repeats, repeats_behind_rmw);
+      $display("NOTE repeat rate: largest latency of a request to a word with no op in the block %0d", idle_latency);
+      if (req_rate < 990)
+        fail($sformatf("request rate %0d per 1,000 cycles with repeated words, below 990", req_rate));
+      if (rsp_rate < 990)
+        fail($sformatf("response rate %0d per 1,000 cycles with repeated words, below 990", rsp_rate));
+    end
+  endtask
+
   // RUN
   initial begin
     automatic real fractions[6] = '{0.071, 0.137, 0.193, 0.409, 0.467, 0.529};
@@ -2714,6 +2797,7 @@ module afe_tb;
       "directed":     test_directed();
       "random":       test_random();
       "fresh_stream": test_fresh_stream();
+      "repeat_rate":  test_repeat_rate();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
