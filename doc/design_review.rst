@@ -249,8 +249,8 @@ constraints, not the RTL.
 Read order of fresh words
 =========================
 
-Two faults of the RTL were found at the ports after the layout was signed off, and the repair of the first changed
-the read scheduler, so it was reviewed in the same way.
+Faults of the RTL found at the ports after a layout was signed off are listed here. The repairs of G1 and G5 changed
+the read scheduler, so they were reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +293,12 @@ the read scheduler, so it was reviewed in the same way.
      - None in this change. A cheaper order, such as one queue of waiting entries per bank with one-hot heads, is
        open. The layout of the new netlist is judged by its own run.
      - run R19 (synthesis, placement and the route); run R20 (the sign-off, SIGNOFF PASS)
+   * - G5
+     - G2's fix left the read port idle in every cycle in which a push held the bank of the oldest fresh word. With
+       one request in ten to the word before it, lost reads built a backlog of fresh words that filled the address
+       table. ``+test=repeat_rate +seed=11`` gave 818 requests per 1,000 cycles on that RTL.
+     - high
+     - In such a cycle the round-robin grant reads another word, with the room above the last four entries. The
+       oldest fresh word keeps its priority, and the bound of the interface's row "issue window full" now counts the
+       younger ops that this lets pass.
+     - ``+test=repeat_rate +seed=11``; ``+test=fresh_stream +seed=10`` for the bound

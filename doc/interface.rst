@@ -454,12 +454,13 @@ address bits 39:3.
      - The request joins the word's entry or gets a new one, and is never lost or given to another word.
    * - issue window full
      - Ops stay in their sequence queues. The last four free entries are kept for words with no op in the window and
-       no RMW in flight, and such words are read oldest first. A request to such a word issues with latency at most
-       9, plus one cycle for every older op read or picked first, for every cycle of its flight in which a push holds
-       the bank of the oldest such word waiting for its read, and for every cycle in which ``rmw_ready`` holds the
-       RMW output queue or all return credits are in use. In an idle block a request is read from the copy of its push, so hits of other words add
-       no cycle to it. While such words wait for their reads, a push of a hit can hold the bank of the oldest of them
-       and add a cycle to each.
+       no RMW in flight, and the oldest such word waiting for its read is read in every cycle in which its bank is
+       free. A request to such a word issues with latency at most 10, plus two cycles for every older op issued from
+       the ninth cycle after its acceptance, one for every younger op issued first, one for every request accepted
+       during its flight to a word that an earlier request used, and one for every cycle in which ``rmw_ready`` holds
+       the RMW output queue or all return credits are in use. The younger ops issued first are at most one more than
+       those older ops and repeated words together. In an idle block a request is read from the copy of its push, so
+       hits of other words add no cycle to it.
    * - four ops of one word in the window
      - Further ops of that word wait in its sequence queue.
    * - ``rmw_ready`` low

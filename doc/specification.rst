@@ -202,8 +202,8 @@ metadata word (opcode, address bit 2, tag, link) at the same index of one bank. 
   payload read cycle, so the scheduler never reads one word in two consecutive cycles. A word is not read while its
   window count is four.
 * The read scheduler gives priority to fresh words, which have no op in the window and no RMW in flight. It reads
-  only the oldest of them, in the order in which they became readable. Other words are read in round-robin order in
-  cycles in which no fresh word waits.
+  the oldest of them, in the order in which they became readable, in every cycle in which that word can be read.
+  Other words are read in round-robin order in the remaining cycles.
 * The order of the fresh words is held in an age matrix over the 64 table entries. Its bit for two entries is
   rewritten in every cycle in which either of them is not waiting, so it keeps the order in which they last began to
   wait. It costs 2,016 flops, and the grant is one AND-OR level over it.
@@ -211,8 +211,10 @@ metadata word (opcode, address bit 2, tag, link) at the same index of one bank. 
   instead of a macro read, when it is the oldest fresh word. A hit pushed into the same bank in that cycle then
   cannot delay it, so a miss to an idle block keeps its 9 cycles. The copy costs about 350 flops and a 2:1 select in
   front of the window write.
-* When a push writes the bank of the oldest fresh word's head, no word is read in that cycle, so no younger word
-  passes it. A head that is being pushed counts as readable from the next cycle.
+* When a push writes the bank of the oldest fresh word's head, the round-robin grant reads another word in that
+  cycle, a younger fresh word as well as a busy one, provided the room is more than four. The read port is then idle
+  only when no other readable word has its head in the free bank or the room is four or less. The oldest fresh word
+  is read in the next cycle in which its bank is free and the window has room. A head that is being pushed counts as readable from the next cycle.
 
 Issue window
 ============
@@ -225,8 +227,15 @@ The room for a read is the number of entries that hold no waiting op, less one f
 Picked lanes count as room, since they are freed before the read's op is written. The last four entries of the room
 are kept for words that have no op in the window and no RMW in flight. A word whose window count is not zero, or
 that has an RMW in flight, is read only when the room is more than four. Ops of busy words then cannot fill the
-window, and a request to a fresh word issues in 9 cycles while other words wait on their returns. An older op that
-becomes ready takes the pick first and delays it by one cycle per such pick.
+window, and a request to a fresh word issues in 9 cycles while other words wait on their returns. A younger fresh
+word read in place of the oldest one needs the same room. An older op that becomes ready takes the pick first and
+delays it by one cycle per such pick.
+
+The bound of *Babusar-AFE interface*, row "issue window full", follows from the read order. A miss writes the bank
+opposite the last push, so a push holds the bank of the oldest fresh word for one cycle each time a word becomes the
+oldest, and for one more cycle for every hit. The request loses that cycle, and the word read in its place can take
+one pick ahead of it, which shows at the ports as a younger op issued first. An older fresh word read first costs one
+cycle and, through the push that can follow it, one more.
 
 Address table
 =============
@@ -1008,7 +1017,8 @@ Two cases check the read order of fresh words and the marking of outstanding slo
 * Fresh words behind a stream of new words, in ``+test=fresh_stream +seed=10``. Relaxed 64-bit ops go to new words at
   one per cycle, first with ``rmw_ready`` low for the first 53 acceptances, then with short random stalls and the bank
   at 16 to 24 cycles, then with dense back-pressure (3 cycles high and 1 low, 1 and 1, and high 97% of cycles). Every
-  request must meet the bound of *Babusar-AFE interface*, row "issue window full", with no younger op issued first.
+  request must meet the bound of *Babusar-AFE interface*, row "issue window full", including its limit on younger
+  ops issued first.
 * Return for an RMW that ``rmw_ready`` still holds, at the end of ``+test=errors +seed=4``. The bank returns the
   slot of the held RMW one or two edges before its transfer, or at the transfer edge, with the error bit 0 or 1. The
   return must be dropped and counted in DROP_COUNT (read while the RMW is held), ERROR_COUNT must not change, and
@@ -1067,7 +1077,8 @@ These differences between this plan and the bench or the RTL are open:
   condition in section Flow control and credits is not exact to the cycle. No run checks the stall's length.
 * ``+test=fresh_stream`` counts the cycles in which ``rmw_ready`` holds the output queue from acceptance, and counts
   an edge that is both held and an older op's issue twice, so under back-pressure it allows up to 4 cycles more than
-  the bound. No younger op issued first is the sharp check there.
-* The cycles in which a push writes the bank of the oldest fresh word's head are allowed by the bound but not counted
-  by ``+test=fresh_stream``. Its streams have no gaps and never show such a delay at the issue. A probe with random
-  one-cycle gaps in the stream did, and a stream of that kind would fail the check on legal behaviour.
+  the bound.
+* The bound's count of pushes into the bank of the oldest fresh word is argued from the read order in section Issue
+  window, not proved. It assumes that the window does not fill while the word waits, since after a full window the
+  same word's bank can be pushed again. ``+test=fresh_stream`` checks it on streams without gaps and without
+  repeated words, so its term for repeated words is always 0 there, and no stream with gaps is run against it.

@@ -2412,10 +2412,10 @@ module afe_tb;
   endtask
 
   // ISSUE ORDER OF FRESH WORDS
-  // An op's RMW may first show 9 edges after its acceptance, plus one edge for every older RMW shown from that
-  // point on and every edge at which rmw_ready holds the output queue. No younger RMW may show first.
-  // A push into the bank of the oldest word's head delays its read by a cycle, but in these streams only while the
-  // window is mostly full and the pick has other ops to take, so no edge over the bound is allowed.
+  // An op's RMW may first show 10 edges after its acceptance, plus two edges for every older RMW shown from 9 edges
+  // after it, one for every younger RMW shown first, one for every repeat of a word accepted in its flight and one
+  // for every edge at which rmw_ready holds the output queue. Younger RMWs shown first are at most one more than
+  // the older ones and the repeats.
   localparam int FRESH_SLACK = 0;
 
   function automatic void check_fresh_order(input int first, input int last, input string run);
@@ -2428,6 +2428,8 @@ module afe_tb;
     int     older_tree[];        // Fenwick tree of the edges at which older requests were shown
     int     excess_count[int];
     int     younger_count[int];
+    bit     repeat_word[];       // the word was used by an earlier request
+    bit     word_seen[longint];
     int     over;
     int     worst;
     string  worst_text;
@@ -2447,6 +2449,13 @@ module afe_tb;
       if (visible[i] - base + 2 > span)
         span = int'(visible[i] - base + 2);
     end
+    repeat_word = new[total];
+    for (int j = 0; j < first; j++)
+      word_seen[ops[j].word] = 1'b1;
+    for (int i = 0; i < total; i++) begin
+      repeat_word[i] = word_seen.exists(ops[first + i].word);
+      word_seen[ops[first + i].word] = 1'b1;
+    end
     shown_before = new[span + 1];
     older_tree = new[span + 1];
     for (int i = 0; i < total; i++)
@@ -2457,7 +2466,7 @@ module afe_tb;
 
     // Requests go in arrival order, so the tree holds exactly the older ones.
     over = 0;
-    worst = 0;
+    worst = -1000000;
     for (int i = 0; i < total; i++) begin
       int latency;
       int older_before_issue;
@@ -2465,6 +2474,8 @@ module afe_tb;
       int older;
       int younger;
       int held;
+      int repeats;
+      int limit;
       int excess;
       int issue_point;
       int earliest_point;
@@ -2487,17 +2498,22 @@ module afe_tb;
       older = older_before_issue - older_before_earliest;
       younger = shown_before[issue_point] - older_before_issue;
       held = held_by_edge[visible[i] - 1] - held_by_edge[accept[i]];
+      repeats = 0;
+      for (int j = i + 1; j < total && accept[j] < visible[i]; j++)
+        if (repeat_word[j])
+          repeats++;
+      limit = 10 + 2 * older + younger + repeats + held + FRESH_SLACK;
       excess = latency - 9 - older - held;
       excess_count[excess]++;
       younger_count[younger]++;
-      if (excess > FRESH_SLACK || younger > 0) begin
-        text = $sformatf("%s: request %0d accepted at edge %0d issued with latency %0d, behind %0d older and %0d younger ops with rmw_ready holding %0d edges, limit 9 + %0d + %0d + %0d and no younger, %s",
-                         run, i, accept[i], latency, older, younger, held, older, held, FRESH_SLACK,
-                         describe_op(first + i));
+      if (latency > limit || younger > older + repeats + 1) begin
+        text = $sformatf("%s: request %0d accepted at edge %0d issued with latency %0d, behind %0d older and %0d younger ops with %0d repeats in its flight and rmw_ready holding %0d edges, limit 10 + 2 * %0d + %0d + %0d + %0d + %0d and at most %0d younger, %s",
+                         run, i, accept[i], latency, older, younger, repeats, held, older, younger, repeats, held,
+                         FRESH_SLACK, older + repeats + 1, describe_op(first + i));
         if (over < 3)
           fail(text);
-        if (excess + younger > worst) begin
-          worst = excess + younger;
+        if (latency - limit > worst) begin
+          worst = latency - limit;
           worst_text = text;
         end
         over++;
