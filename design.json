@@ -64,8 +64,7 @@
       "+test=reset_both +seed=8",
       "+test=directed",
       "+test=random +seed=9",
-      "+test=fresh_stream +seed=10",
-      "+test=repeat_rate +seed=11"
+      "+test=fresh_stream +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

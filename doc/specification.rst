@@ -1024,13 +1024,14 @@ Two cases check the read order of fresh words and the marking of outstanding slo
   return must be dropped and counted in DROP_COUNT (read while the RMW is held), ERROR_COUNT must not change, and
   the op must be answered once, from the return of the transferred RMW.
 
-One case checks the rate when some requests repeat a word:
+The same run then checks the rate when some requests repeat a word:
 
-* Repeated words at full rate, in ``+test=repeat_rate +seed=11``. Relaxed 64-bit adds are sent whenever the sender
-  holds a credit, each to a new word or, with probability 1/10, to the word of the request before it, with MERGE_EN at
-  its reset value, every ready high and the bank at 24 cycles. Over 10,000 cycles after a warm-up of 2,000, requests
-  and responses must each reach 990 per 1,000 cycles, and the RMW rate, which folded repeats can lower, is printed
-  without a limit.
+* Repeated words at full rate, at the end of ``+test=fresh_stream +seed=10`` (also ``+test=repeat_rate`` alone).
+  Relaxed 64-bit adds are sent whenever the sender holds a credit, each to a new word or, with probability 1/10, to
+  the word of the request before it, with MERGE_EN at its reset value, every ready high and the bank at 24 cycles.
+  Over 10,000 cycles after a warm-up of 2,000, requests and responses must each reach 990 per 1,000 cycles, and the
+  RMW rate, which folded repeats can lower, is printed without a limit. It shares a run because the bench is
+  limited to 12 runs.
 
 Mutants
 -------

@@ -2650,6 +2650,7 @@ module afe_tb;
     fresh_stream_long_stall();
     fresh_stream_short_stalls();
     fresh_stream_dense_stalls();
+    test_repeat_rate();
   endtask
 
   // REPEATED WORDS AT FULL RATE
