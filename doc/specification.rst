@@ -1069,6 +1069,10 @@ The survivors below change nothing that the ports show, or only what the interfa
    * - in-flight flag of table entry 52 not cleared at allocation
      - The flag is already clear at every allocation, because an entry is freed only with the flag clear and an
        entry that is not valid is never picked or released.
+   * - window count of a table entry reset to 1 instead of 0
+     - The count is loaded with 0 at the entry's allocation. Until then it reaches only terms that are gated by the
+       entry's valid bit (readable, freeable and the scheduler's waiting words), so neither the ports nor the
+       registers see it.
 
 These differences between this plan and the bench or the RTL are open:
 
