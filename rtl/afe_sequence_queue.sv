@@ -160,7 +160,9 @@ module afe_sequence_queue
   logic [63:0]  candidates [2];               // other above the last grant, other
   logic [63:0]  candidate_below [2];
   logic [1:0]   candidate_any;
+  logic [1:0]   candidate_pick;
   logic [1:0]   candidate_use;
+  logic [63:0]  other_pick;
   logic [63:0]  other_grant;
   logic [63:0]  grant_below;
   logic [5:0]   grant_index;
@@ -171,8 +173,11 @@ module afe_sequence_queue
   logic         other_allowed;
   logic [ADDRESS_ENTRIES-1:0][63:0] began_first;   // [i][j], i < j: i began to wait before j
 
-  // Kept so that the logic mapper does not fold the 64-way head select into a chain.
-  (* keep *) logic [8:0] group_node [ADDRESS_ENTRIES / 4];
+  // Kept so that the logic mapper does not fold the 64-way head selects into chains.
+  (* keep *) logic [8:0] fresh_group_node [ADDRESS_ENTRIES / 4];
+  (* keep *) logic [8:0] other_group_node [ADDRESS_ENTRIES / 4];
+  logic [8:0]   fresh_node;
+  logic [8:0]   other_node;
 
   assign fresh_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES);
   assign other_allowed = occupancy < OCCUPANCY_BITS'(WINDOW_ENTRIES - FAIR_RESERVE);
@@ -218,17 +223,19 @@ module afe_sequence_queue
     candidates[1] = eligible;
     for (int k = 0; k < 2; k++)
       candidate_any[k] = other_allowed && (candidate_below[k][63] || candidates[k][63]);
-    candidate_use[0] = !fresh_take && candidate_any[0];
-    candidate_use[1] = !fresh_take && !candidate_any[0] && candidate_any[1];
+    candidate_pick[0] = candidate_any[0];
+    candidate_pick[1] = !candidate_any[0] && candidate_any[1];
+    candidate_use = fresh_take ? 2'd0 : candidate_pick;
 
-    other_grant = 64'd0;
+    other_pick = 64'd0;
     grant_below = 64'd0;
     for (int k = 0; k < 2; k++) begin
-      if (candidate_use[k]) begin
-        other_grant = other_grant | (candidates[k] & ~candidate_below[k]);
+      if (candidate_pick[k]) begin
+        other_pick = other_pick | (candidates[k] & ~candidate_below[k]);
         grant_below = grant_below | candidate_below[k];
       end
     end
+    other_grant = fresh_take ? 64'd0 : other_pick;
     read_grant = fresh_grant | other_grant;
     read_valid = fresh_take || candidate_any != 2'd0;
     read_bypass = fresh_allowed && (oldest_waiting & entry_new) != 64'd0;
@@ -239,16 +246,25 @@ module afe_sequence_queue
         grant_index = grant_index | 6'(i);
     end
 
+    // Both heads are selected before fresh_take, so its reduction runs beside the selects
+    // rather than ahead of them on the path to the bank address.
     for (int g = 0; g < ADDRESS_ENTRIES / 4; g++) begin
-      group_node[g] = 9'd0;
+      fresh_group_node[g] = 9'd0;
+      other_group_node[g] = 9'd0;
       for (int i = 4 * g; i < 4 * g + 4; i++) begin
-        if (read_grant[i])
-          group_node[g] = group_node[g] | entry_head[i];
+        if (fresh_grant[i])
+          fresh_group_node[g] = fresh_group_node[g] | entry_head[i];
+        if (other_pick[i])
+          other_group_node[g] = other_group_node[g] | entry_head[i];
       end
     end
-    read_node = 9'd0;
-    for (int g = 0; g < ADDRESS_ENTRIES / 4; g++)
-      read_node = read_node | group_node[g];
+    fresh_node = 9'd0;
+    other_node = 9'd0;
+    for (int g = 0; g < ADDRESS_ENTRIES / 4; g++) begin
+      fresh_node = fresh_node | fresh_group_node[g];
+      other_node = other_node | other_group_node[g];
+    end
+    read_node = fresh_take ? fresh_node : other_node;
   end
 
   for (genvar k = 0; k < 2; k++) begin : candidate_prefix
