@@ -244,11 +244,12 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   extract_and_annotate $build_dir/7_eco.spef
 
   # SETUP ON THE NEW ROUTE
-  # The rerouted nets change setup again, and a Vt swap leaves the extraction valid.
+  # The rerouted nets change setup again, and a Vt swap leaves the extraction valid. No incremental
+  # global route is opened around it, since closing one dropped the detailed wires of 47 nets (run R22).
   if {[sta::worst_slack -scene slow -max] < 0} {
-    global_route -start_incremental
     swap_vt_for_setup [dict create slow $build_dir/7_eco.spef fast $build_dir/7_eco.spef]
-    global_route -end_incremental
+    set unrouted [unrouted_nets]
+    if {$unrouted} { error "eco: $unrouted nets without wires after the Vt swap on the new route" }
     write_outputs
   }
 

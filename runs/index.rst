@@ -355,6 +355,27 @@ the stage did not produce the figure.
      - 0 after six passes (router), 0 after the ECO's reroute; sign-off 0
      - 13,598
      - 92,425
+   * - R21
+     - ``db3ed2a`` (the read scheduler's second repair, first form)
+     - clock tree, stopped in its repair
+     - -44.1 (placement); -47.9 in the tree's repair
+     - -1.14 (placement)
+     - \-
+     - \-
+     - \-
+     - 13,659
+     - 93,842
+   * - R22
+     - ``2a96172`` (main's RTL, the two grants' heads selected apart)
+     - a clean clone: ``make groute``, then ``RECORD=1 make signoff``; failed LVS, parasitics and DRC checks,
+       since the ECO stage's last Vt swap left 47 nets without wires
+     - +5.1 (ECO; final -16.8)
+     - 0 (ECO)
+     - +8.6 (ECO, FF)
+     - 0
+     - 0 after seven passes (router), 0 after the ECO's reroute; sign-off failed (47 nets open)
+     - 13,659
+     - 92,662
 
 Records:
 
@@ -393,6 +414,9 @@ Records:
   from synthesis to the ECO stage, the two faults of that stage it found, and the mutant prover on the age matrix.
 - ``r20_signoff.rst``: main's RTL from synthesis to SIGNOFF PASS from a clean checkout, the route that starts
   again on its own result, the ECO stage's Vt swaps and reroute, and the release run of release 1.1.
+- ``r22_signoff.rst``: the read scheduler's repair for a read port left idle, the repairs tried on the bench, the
+  split head select after R21's placement, and the layout from synthesis to a sign-off that failed on 47 nets
+  left without wires by the ECO stage.
 
 RTL freeze
 ==========

@@ -7,32 +7,40 @@ that the bank sends back. The block is one flat level, `afe`, on ASAP7 with 12 S
 SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the ports and registers in
 `doc/interface.rst`.
 
-**Status: signed off at `55ce4e2` (run R20).** `RECORD=1 make signoff` on a fresh clone with an empty build folder
-and the locked limits beside it gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable), with every own check passing (record R20). The clone started `make groute` at `9559b48` and
-moved to `55ce4e2` during global placement; the two differ only in the route and ECO scripts. `signoff run
-signoff/afe.toml --release` on the same build then gave SIGNOFF PASS (29 passed, with `record` within its bounds of
-`runs/signoff.csv`). Release 1.1 (tag `v1.1`) is this layout: its RTL, constraints and flow are those of `55ce4e2`,
-and its views are those that `make views` builds (`doc/integration.rst`).
+**Status: main's RTL is not signed off.** Run R22 laid out main's RTL (`2a96172`) from synthesis on a fresh clone
+with the locked limits beside it, and `RECORD=1 make signoff` failed: its LVS, parasitics and DRC checks failed
+because the ECO stage's Vt swap after its reroute dropped the detailed wires of 47 nets (record R22). The other
+checks that had ended passed, with setup at SS +5.1 ps and hold at FF +8.6 ps on the flow's extraction.
+`flow/eco.tcl` no longer opens an incremental global route around that swap; the stage has not run since. The last
+signed-off layout is R20 (`55ce4e2`), release 1.1 (tag `v1.1`), of the RTL before the read scheduler's last
+repair. That RTL settles at about 830 requests per 1,000 cycles when one request in ten goes to the word of the
+request before it.
 
-The RTL carries two repairs made after R18's sign-off: the read scheduler reads fresh words (no op in the window, no
-RMW in flight) oldest first, by an age matrix over the 64 table entries, and a group slot is outstanding from the
-edge after its RMW's transfer. They were laid out by a new run from synthesis, not by an ECO of R18's database, so
-no ECO patch or metal change for them exists. Release 1.0 (tag `v1.0`, run R14) is of the RTL before them and is
-not signed off.
+The RTL carries three repairs made after R18's sign-off:
 
-![routed layout of run R20](runs/r20_route.png)
+- The read scheduler reads fresh words (no op in the window, no RMW in flight) oldest first, by an age matrix over
+  the 64 table entries.
+- In a cycle in which a push holds the bank of the oldest fresh word's head, the round-robin grant reads another
+  word, so the read port stays in use at one request per cycle when some requests repeat a word.
+- A group slot is outstanding from the edge after its RMW's transfer.
+
+Each was laid out by a new run from synthesis (R20 for the first and the third, R22 for the second), not by an ECO
+of a routed database, so no ECO patch or metal change for them exists. Release 1.0 (tag `v1.0`, run R14) is of the
+RTL before them and is not signed off.
+
+![routed layout of run R22, before its ECO stage](runs/r22_route.png)
 
 ## Targets and measured results
 
-Figures are from R20's sign-off (`make signoff` at `55ce4e2`) unless the row names another run.
+Figures are from R20's sign-off (`make signoff` at `55ce4e2`, the RTL before the last repair) unless the row names
+another run. R22's flow figures for main's RTL are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS (0.63 V, 100 C), `func` | 800 MHz, setup WNS >= 0 | +7.0 ps (`address_table.push_entry[2]` to the enable of `sequence_queue.banks[1].metadata.macro`); the final database before the ECO was at -25.8 ps on the flow's extraction | R20 |
 | hold at FF | WNS >= 0 | +5.3 ps (`address_table.entries[50].stored_head[5]` to `sequence_queue.banks[1].payload.upper_low/addr_in[5]`), in both modes | R20 |
-| latency, request to RMW, uncontended | at most 9 cycles | 9; under load, the bound of the interface's row "issue window full" holds in every request of `+test=fresh_stream` | R20 bench |
-| throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles | R20, bench `+test=workload` |
+| latency, request to RMW, uncontended | at most 9 cycles | 9; under load, the bound of the interface's row "issue window full" holds in every request of `+test=fresh_stream` | R20 bench; R22 bench |
+| throughput: requests, RMWs, responses | one per cycle each (at least 990 per 1,000 cycles) | 1000, 1000, 1000 per 1,000 cycles on `+test=workload`; with one request in ten to the word before it, 1000 requests, 996 RMWs and 999 responses on main's RTL (828, 829 and 828 on R20's) | R20; R22's bench (`+test=fresh_stream +seed=10`) |
 | outline | 2:1, long side north | 263.52 x 131.76 um core, 267.84 x 133.92 um die (35,869 um2, limit 35,870), frozen | R20 |
 | starting utilization | 54% of the frozen netlist | 54.0% for the frozen netlist's 12,060 um2 of cells in the frozen outline, held by the floorplan check within one point; main's netlist starts at 58.5% (13,598 um2), 67.0% on the final database | R20 |
 | SLVT share | at most 25% of cells | 1.99% on the final database | R20 |
@@ -50,14 +58,22 @@ Figures are from R20's sign-off (`make signoff` at `55ce4e2`) unless the row nam
 
 ## Open items
 
-- The read scheduler's paths to the macros are the worst from the tree stage on (R20's final database -25.8 ps,
-  +7.0 ps after the ECO's Vt swaps). They start with a decode of the pushed entry that a one-hot register would
-  remove; not tried.
+- Main's RTL is not signed off (record R22). The ECO stage's fix is not yet run; the next run can start from
+  R22's final database, or from synthesis on a clean clone.
+- Timing is thin: R22's final database read -16.8 ps at `address_table.link_entry[0]`, through the index encode of
+  the read grant, and +5.1 ps after the ECO's Vt swaps; R20 signed off at +7.0 ps. The scheduler's paths start with
+  a decode of the pushed entry that a one-hot register would remove; not tried.
+- The bound of the interface's row "issue window full" is argued from the read order, not proved, and assumes that
+  the window does not fill while the word waits. `+test=fresh_stream` checks it on streams without gaps or repeated
+  words only.
+- With one request in ten to the word before it, a request to a word with no op in the block waits up to 24
+  cycles at the end of `+test=fresh_stream +seed=10` (R22's bench). Alone, `+test=repeat_rate +seed=11` gives 24
+  on this RTL and 14 on R18's.
 - The age matrix costs 2,016 flops, and main's netlist starts at 58.5% of the frozen outline, so the placer
   raises its target density from 0.58 by itself. A cheaper order of the fresh words is not tried.
 - Hold at FF is thin: +5.3 ps in R20's sign-off (R18: +5.7 ps).
-- The router's memory: R20's route peaked at 39.8 GB and its ECO reroute at 42.2 GB of the machine's 47 GB, so
-  nothing else of that size can run beside them.
+- The router's memory: R22's route peaked at 46.3 GB and its ECO reroute at 42.6 GB of the machine's 47 GB, so
+  nothing else can run beside them.
 - The ECO stage's setup repair is Vt swap only, since the moves that rebuild a net's tree from its global route
   stopped with RSZ-0074 on the routed database (record R18).
 - The rail stacks' M6 pads (0.054 um squares) sit at every offset from M6's tracks and draw most of the router's
@@ -96,7 +112,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 pl
 | `make views` | the hand-off views in `build/afe/views/`: LEF abstract, netlists with and without physical cells, Liberty and SPEF for SS and FF, SDC for `func` and `shift`, and the GDS (see `doc/integration.rst`) |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make signoff-function` | the bench, coverage and mutants through `signoff` |
-| `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` beside the own checks on the final database; a miss passes only where `signoff/pending` lists it; `RECORD=1` renews `runs/signoff.csv` (generated by the sign-off run, last by R18) |
+| `make signoff` | the layout to GDS, then `signoff run signoff/afe.toml` beside the own checks on the final database; a miss passes only where `signoff/pending` lists it; `RECORD=1` renews `runs/signoff.csv` (generated by the sign-off run, last by R20) |
 | `make check-scan check-slvt check-read-path check-floorplan check-reset-x` | the own checks one at a time |
 
 `build/` may be a link to a folder outside the checkout. Stage outputs are never committed.
