@@ -18,13 +18,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction serves when a sign-off run has left it on this final database, else the
-# final stage's.
+# Sign-off reads 7_eco.odb. Its extraction serves only where that database is this final database
+# unchanged: 7_eco.odb written after 6_final.odb by an ECO that changed no cell and rerouted no net, and
+# the extraction written after 7_eco.odb. Otherwise the final stage's extraction serves. (Run R22's
+# first ECO rerun read a sign-off extraction of an ECO'd database, on whose hold buffers and rerouted
+# nets this database has other nets.)
+proc signoff_extraction_matches {} {
+  global build_dir report_dir
+  set eco_odb $build_dir/7_eco.odb
+  if {![file exists $eco_odb] || [file mtime $eco_odb] <= [file mtime $build_dir/6_final.odb]} { return 0 }
+  if {![file exists $report_dir/eco.txt]} { return 0 }
+  set handle [open $report_dir/eco.txt]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^changed_cells\s+(\d+)$} $text -> changed]} { return 0 }
+  if {![regexp -line {^rerouted_nets\s+(\d+)$} $text -> rerouted]} { return 0 }
+  return [expr {$changed == 0 && $rerouted == 0}]
+}
+set signoff_extraction_usable [signoff_extraction_matches]
 foreach corner $corners {
   set process [dict get $corner_process $corner]
   set found [glob -nocomplain build/signoff/$design/parasitics/*$process*.spef]
   set spef $build_dir/6_final.spef
-  if {[llength $found] == 1 && [file mtime [lindex $found 0]] > [file mtime $build_dir/6_final.odb]} {
+  if {$signoff_extraction_usable && [llength $found] == 1
+      && [file mtime [lindex $found 0]] > [file mtime $build_dir/7_eco.odb]} {
     set spef [lindex $found 0]
   }
   if {![file exists $spef]} { error "eco: no parasitics for $corner" }
