@@ -81,6 +81,84 @@ proc swap_vt_for_setup {spef_files} {
   puts "eco: setup [time_ps [sta::worst_slack -scene slow -max]] ps after Vt swap"
 }
 
+# On the routed database after the reroute, setup is repaired by replace_cell along the worst path, not
+# by repair_timing: each of repair_timing's trial swaps marks the cell's nets dirty for the global router
+# (odb's swapMaster callback), and the detailed wires of 47 such nets were gone after it, with and
+# without an incremental global route around it (run R22). replace_cell on the same database kept every
+# wire. Each step swaps, to SLVT, the one LVT cell on the worst path that raises that path's endpoint
+# the most; a step that raises nothing ends the repair. Swapped targets follow restrict_cells' list.
+set vt_swap_barred [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN* DFFL* DHL* DLL*} \
+  $pin_access_dont_use]
+
+proc faster_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return "" }
+  set name ${base}_ASAP7_75t_SL
+  foreach pattern $::vt_swap_barred {
+    if {[string match $pattern $name]} { return "" }
+  }
+  if {![llength [get_lib_cells -quiet */$name]]} { return "" }
+  return $name
+}
+
+proc endpoint_slack {name} {
+  if {[string first / $name] >= 0} { set object [get_pins $name] } else { set object [get_ports $name] }
+  set ends [find_timing_paths -to $object -path_delay max -group_path_count 1]
+  if {![llength $ends]} { error "eco: no path to $name" }
+  return [[lindex $ends 0] slack]
+}
+
+proc swap_vt_on_worst_paths {margin_ps limit} {
+  set block [ord::get_db_block]
+  set swaps 0
+  while {$swaps < $limit} {
+    set worst [sta::worst_slack -scene slow -max]
+    if {[time_ps $worst] >= $margin_ps} break
+    # A path end is freed by the next find_timing_paths: its figures are read first. The path's pins run
+    # from the endpoint back to the clock's source. A path end's slack is in seconds, worst_slack's in ps.
+    set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set path_slack [$end slack]
+    set pin_names {}
+    foreach pin [[$end path] pins] { lappend pin_names [get_full_name $pin] }
+    set endpoint [lindex $pin_names 0]
+    set before [endpoint_slack $endpoint]
+    if {abs($before - $path_slack) > 1e-13} {
+      error "eco: $endpoint reads [expr {$before * 1e12}] ps, its path [expr {$path_slack * 1e12}] ps"
+    }
+    set candidates {}
+    foreach name $pin_names {
+      if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} continue
+      if {$inst_name in $candidates} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      if {[faster_flavour [[$inst getMaster] getName]] eq ""} continue
+      lappend candidates $inst_name
+    }
+    set best ""
+    set best_slack $before
+    foreach inst_name $candidates {
+      set master [[[$block findInst $inst_name] getMaster] getName]
+      replace_cell $inst_name [faster_flavour $master]
+      set slack [endpoint_slack $endpoint]
+      replace_cell $inst_name $master
+      if {$slack > $best_slack + 1e-13} {
+        set best $inst_name
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no swap on the path to $endpoint raises it, at [time_ps $worst] ps"
+      break
+    }
+    set master [[[$block findInst $best] getMaster] getName]
+    replace_cell $best [faster_flavour $master]
+    incr swaps
+    puts "eco: swap $swaps $best $master, $endpoint [time_ps [expr {$before * 1e12}]] ->\
+      [time_ps [expr {$best_slack * 1e12}]] ps"
+  }
+  puts "eco: $swaps cells swapped to SLVT on the worst paths, setup [time_ps [sta::worst_slack -scene slow -max]] ps"
+  return $swaps
+}
+
 # Pins of every signal net, to find the nets that repair connected anew.
 proc net_pins {} {
   set pins {}
@@ -261,10 +339,12 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   extract_and_annotate $build_dir/7_eco.spef
 
   # SETUP ON THE NEW ROUTE
-  # The rerouted nets change setup again, and a Vt swap leaves the extraction valid. No incremental
-  # global route is opened around it, since closing one dropped the detailed wires of 47 nets (run R22).
+  # The rerouted nets change setup again, and a Vt swap leaves the extraction valid.
   if {[sta::worst_slack -scene slow -max] < 0} {
-    swap_vt_for_setup [dict create slow $build_dir/7_eco.spef fast $build_dir/7_eco.spef]
+    swap_vt_on_worst_paths $eco_setup_margin_ps 200
+    if {[sta::worst_slack -scene fast -min] < 0} {
+      error "eco: hold at fast [time_ps [sta::worst_slack -scene fast -min]] ps after the Vt swap on the new route"
+    }
     set unrouted [unrouted_nets]
     if {$unrouted} { error "eco: $unrouted nets without wires after the Vt swap on the new route" }
     write_outputs
