@@ -1,6 +1,36 @@
 source flow/load.tcl
 source flow/backend.tcl
 
+# VT SWAPS ON THE WRITTEN DATABASE
+# Extraction rewrites every net's wire in memory, in an order of its own and without the router's patches:
+# R22's 7_eco.def, written after extraction, was half the size of 6_final.def, and sign-off's DRC found
+# 27,586 V1.M2.EN.2 and 2,096 corner-spacing markers in it, with 16 shapes missing from the GDS. The
+# stage therefore writes its database before extraction and never after it. The Vt swaps that setup
+# needs on the new extraction are applied by this session of their own to that written database, from
+# the list that the stage leaves; a swap changes no wire.
+if {[info exists ::env(ECO_SWAPS)]} {
+  load_stage $build_dir/7_eco.odb
+  set block [ord::get_db_block]
+  set handle [open $::env(ECO_SWAPS)]
+  set swaps [split [string trim [read $handle]] \n]
+  close $handle
+  foreach swap $swaps {
+    lassign $swap inst_name master_name
+    set inst [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "eco: the swap '$swap' names no cell or no master" }
+    $inst swapMaster $master
+    if {[[$inst getMaster] getName] ne $master_name} { error "eco: $inst_name did not become $master_name" }
+  }
+  set unrouted [unrouted_nets]
+  if {$unrouted} { error "eco: $unrouted nets without wires after the swaps" }
+  write_db $build_dir/7_eco.odb
+  write_def $build_dir/7_eco.def
+  write_verilog -remove_cells [physical_only_masters] $build_dir/7_eco.v
+  puts "eco: [llength $swaps] Vt swaps applied to the database written before extraction"
+  exit
+}
+
 load_stage [stage_input 6_final.odb]
 apply_rc
 read_flow_constraints
@@ -110,6 +140,7 @@ proc endpoint_slack {name} {
 proc swap_vt_on_worst_paths {margin_ps limit} {
   set block [ord::get_db_block]
   set swaps 0
+  set done {}
   while {$swaps < $limit} {
     set worst [sta::worst_slack -scene slow -max]
     if {[time_ps $worst] >= $margin_ps} break
@@ -151,12 +182,13 @@ proc swap_vt_on_worst_paths {margin_ps limit} {
     }
     set master [[[$block findInst $best] getMaster] getName]
     replace_cell $best [faster_flavour $master]
+    lappend done [list $best [faster_flavour $master]]
     incr swaps
     puts "eco: swap $swaps $best $master, $endpoint [time_ps [expr {$before * 1e12}]] ->\
       [time_ps [expr {$best_slack * 1e12}]] ps"
   }
   puts "eco: $swaps cells swapped to SLVT on the worst paths, setup [time_ps [sta::worst_slack -scene slow -max]] ps"
-  return $swaps
+  return $done
 }
 
 # Pins of every signal net, to find the nets that repair connected anew.
@@ -335,19 +367,29 @@ if {![llength $violations] || $router_violations > $eco_router_limit} {
   check_placement -verbose
   connect_supplies
 
+  # Written before extraction, which rewrites the wires in memory (see VT SWAPS ON THE WRITTEN DATABASE).
   write_outputs
   extract_and_annotate $build_dir/7_eco.spef
 
   # SETUP ON THE NEW ROUTE
   # The rerouted nets change setup again, and a Vt swap leaves the extraction valid.
   if {[sta::worst_slack -scene slow -max] < 0} {
-    swap_vt_on_worst_paths $eco_setup_margin_ps 200
+    set swaps [swap_vt_on_worst_paths $eco_setup_margin_ps 200]
     if {[sta::worst_slack -scene fast -min] < 0} {
       error "eco: hold at fast [time_ps [sta::worst_slack -scene fast -min]] ps after the Vt swap on the new route"
     }
-    set unrouted [unrouted_nets]
-    if {$unrouted} { error "eco: $unrouted nets without wires after the Vt swap on the new route" }
-    write_outputs
+    if {[llength $swaps]} {
+      set swap_file $build_dir/7_eco_swaps.txt
+      set handle [open $swap_file w]
+      puts $handle [join $swaps \n]
+      close $handle
+      set ::env(ECO_SWAPS) $swap_file
+      if {[catch {exec openroad -no_init -exit -threads 8 -log $build_dir/logs/7_eco_swaps.log flow/eco.tcl \
+          >@ stdout 2>@ stderr} message]} {
+        error "eco: the session that applies the Vt swaps failed: $message"
+      }
+      unset ::env(ECO_SWAPS)
+    }
   }
 
   # Fill cells are left out of the count, since the filler follows its neighbours' Vt.
