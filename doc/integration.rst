@@ -19,8 +19,8 @@ and the outstanding slot repaired after run R18.
 
 Release 1.1 has a fault of the read scheduler: with one request in ten to the word of the request before it, it
 settles at about 830 requests per 1,000 cycles instead of one per cycle. Run R22 (record R22) lays out main's RTL,
-which repairs it, but its sign-off failed on 47 nets that the ECO stage left without wires, so these notes are not
-brought to it. Its ports, outline, pins, macro positions and grid are those of R20.
+which repairs it. Its first sign-off failed on the ECO stage's wires; the repaired ECO stage's build passed DRC and
+LVS alone, and the full sign-off on it has not run, so these notes are not brought to it. Its ports, outline, pins, macro positions and grid are those of R20.
 
 Release 1.0 (run R14) is of the RTL before those repairs, and is not signed off: its one-pass route left 30,736
 violations, and its views carry two faults of the flow that later runs repaired, the tree's buffers without supply

@@ -367,13 +367,15 @@ the stage did not produce the figure.
      - 93,842
    * - R22
      - ``2a96172`` (main's RTL, the two grants' heads selected apart)
-     - a clean clone: ``make groute``, then ``RECORD=1 make signoff``; failed LVS, parasitics and DRC checks,
-       since the ECO stage's last Vt swap left 47 nets without wires
-     - +5.1 (ECO; final -16.8)
+     - a clean clone: ``make groute``, then ``RECORD=1 make signoff``, which failed LVS, parasitics and DRC on
+       the ECO stage's wires; the ECO stage again at ``7f8b989``, then ``signoff run --only drc,lvs`` (both
+       passed); the full sign-off not run
+     - +4.9 (ECO at ``7f8b989``; final -16.8)
      - 0 (ECO)
      - +8.6 (ECO, FF)
      - 0
-     - 0 after seven passes (router), 0 after the ECO's reroute; sign-off failed (47 nets open)
+     - 0 after seven passes (router), 0 after the ECO's reroute; the first sign-off failed, DRC alone passed at
+       ``7f8b989``
      - 13,659
      - 92,662
 
@@ -415,8 +417,9 @@ Records:
 - ``r20_signoff.rst``: main's RTL from synthesis to SIGNOFF PASS from a clean checkout, the route that starts
   again on its own result, the ECO stage's Vt swaps and reroute, and the release run of release 1.1.
 - ``r22_signoff.rst``: the read scheduler's repair for a read port left idle, the repairs tried on the bench, the
-  split head select after R21's placement, and the layout from synthesis to a sign-off that failed on 47 nets
-  left without wires by the ECO stage.
+  split head select after R21's placement, the layout from synthesis to a sign-off that failed on the ECO stage's
+  wires, and the ECO stage's two faults (repair_timing's trial swaps drop wires; the database was written after
+  extraction) with the runs that found and repaired them.
 
 RTL freeze
 ==========

@@ -159,12 +159,99 @@ rebuilt and antenna were not applicable. The own checks scan shift, reset, SLVT 
 passed. The routing check and the own check of the bad inputs were still running when the
 session ended, so the run has no verdict line here; with three checks failed it cannot pass.
 
+The ECO stage again
+-------------------
+
+The ECO stage ran four more times on R22's final database, in the same clone, each after a change to
+``flow/eco.tcl``. The first part of the stage, up to the new extraction, gave the same figures every time: four
+slew misses, 81 Vt swaps to +5.0 ps, 148 cells new, resized or moved, and 293 nets rerouted in 1,047, 21, 9 and 0
+violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the stage (UTC, 27 December)
+     - ``flow/eco.tcl`` at
+     - what happened
+   * - 06:47 to 07:13, stopped
+     - ``fdceb18``
+     - It read the sign-off's extraction of the damaged ``7_eco.odb``, since that was newer than ``6_final.odb``;
+       the final database has other nets where the ECO had put hold cells (STA-1650 warnings). ``5844f99`` reads
+       the sign-off's extraction only where sign-off's database is the final database unchanged.
+   * - 07:14 to 08:16, failed
+     - ``5844f99``
+     - On the new extraction (-17.7 ps) ``repair_timing -sequence vt_swap`` swapped 4 cells to +5.1 ps, with no
+       incremental global route around it, and 47 nets were again left without wires; the stage's new check
+       stopped it.
+   * - 09:23 to 10:32
+     - ``8e45d4e``
+     - The swap on the new extraction is made by ``replace_cell`` along the worst path: 4 cells (``_118032_``,
+       ``_104292_``, ``place13112``, ``_120855_``) took the path to ``address_table.entries[51].head_gate``'s
+       enable from -17.7 to +4.9 ps, where that path had no LVT cell left to swap. Hold at FF +8.6 ps, 0 nets
+       without wires, 101,445 cells, 1.7% SLVT.
+   * - 11:02 to 12:11, with the GDS and the views
+     - ``7f8b989``
+     - The same 4 swaps to +4.9 ps, applied to the database written before extraction by the session of its own.
+       ``7_eco.def`` is 146.3 MB, with the router's patches; hold at FF +8.6 ps.
+
+A probe on ``6_final.odb`` found where the wires go. Three ``replace_cell`` calls on the worst path left every wire
+in place. ``repair_timing -sequence vt_swap`` then stopped with a segmentation fault inside
+``grt::GRouteDbCbk::instItermsDirty``, called from ``odb::dbInst::swapMaster`` for one of its trial swaps: each
+trial marks the cell's nets for the global router, whether or not the stage has opened an incremental global
+route. The same probe with the new step (one cell a step, the one LVT cell on the worst path that raises that
+path's endpoint the most) went from -16.8 to +3.6 ps in 33 swaps and 289 s, with every wire kept and hold at FF
+unchanged (+1.4 ps).
+
+The recorded sign-off on the 10:32 database (``RECORD=1 make signoff``) was stopped at 11:03, after these checks
+had ended. Parasitics now passed (every net extracted), and LVS and DRC still failed:
+
+::
+
+   FAIL  lvs          6 of 7 items passed, 630 s
+           fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 214.314 3.897 um, ...
+   FAIL  drc          2 of 9 items passed, 1439 s
+           fail rule/M2.S.2: 1 of 'Min. spacing between two M2' edges, when one edge is > 36 nm : 25nm' ...
+           fail rule/M2.S.6: 236 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 1860 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' ...
+           fail rule/V1.M2.EN.2: 27586 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/V1.S.3: 24 of 'Min. corner-to-corner spacing between two V1 instances ...' ...
+
+Lock, placement, size, structure, design, grid, bench, coverage, crossings, equiv, parasitics, electrical,
+slack, corners, power, gatesim, ir, macros and mutants passed; frozen, rebuilt and antenna were not applicable;
+the routing check had not ended. The own checks scan shift, reset, SLVT share, read-path slack and floorplan
+passed.
+
+``7_eco.def`` was still 75.0 MB against 146.2 MB for ``6_final.def``, though no net lacked a wire. Its wires are
+written in another order, and without the router's patches: net ``_000000_`` has an M2 patch ``RECT ( -23 -9 0 9
+)`` in ``6_final.def`` and none in ``7_eco.def``. The stage wrote its database after ``extract_parasitics``, which
+rewrites every net's wire in memory; the final stage writes its database before extraction, and so did R20's ECO
+stage, which never reached the swap on the new extraction. ``7f8b989`` writes the database before extraction and
+never after it, and applies the swaps on the new extraction to the written database in a session of its own, from
+a list that the stage leaves (``7_eco_swaps.txt``). Tried on a copy of ``6_final.odb`` with two swaps, that session
+wrote a ``7_eco.def`` of 146.2 MB with both cells SLVT in the netlist; with a swap that names no cell it stopped
+with an error.
+
+On the 12:11 build, ``signoff run signoff/afe.toml --only drc,lvs --out build/signoff-drc -j 8`` (no sign-off:
+the other checks did not run) gave:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 206 s
+   PASS  drc          3 of 3 items passed, 654 s
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+           note: 36559 markers lie in 20 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL afe (not signed off): 2 passed; not run: lock, design, bench, ...
+
+The full sign-off on this build has not run: it takes about an hour, and the session had to end before it could.
+
 Open after R22
 --------------
 
-- The ECO stage's fix is not run, and main's RTL is not signed off. The next run can start the ECO stage from R22's
-  final database, which is clean (0 router violations, 0 unrouted nets), or run from synthesis.
+- Main's RTL is not signed off. The build of 12:11 in R22's clone (``7f8b989``) has passed DRC and LVS alone;
+  ``RECORD=1 make signoff`` on it has not run. Its stamps match, so the command would start at the checks.
+- Setup is +4.9 ps on the flow's extraction, on the path to ``address_table.entries[51].head_gate``'s enable,
+  where no further swap raised it; R20 signed off at +7.0 ps.
 - The route peaked at 46.3 GB of the machine's 47 GB.
 - The final database's worst path ends in the index encode of the read grant, which still follows the gating of the
   round-robin grant by ``fresh_take``.
-

@@ -8,13 +8,13 @@ SS (0.63 V, 100 C). The specification is in `doc/specification.rst` and the port
 `doc/interface.rst`.
 
 **Status: main's RTL is not signed off.** Run R22 laid out main's RTL (`2a96172`) from synthesis on a fresh clone
-with the locked limits beside it, and `RECORD=1 make signoff` failed: its LVS, parasitics and DRC checks failed
-because the ECO stage's Vt swap after its reroute dropped the detailed wires of 47 nets (record R22). The other
-checks that had ended passed, with setup at SS +5.1 ps and hold at FF +8.6 ps on the flow's extraction.
-`flow/eco.tcl` no longer opens an incremental global route around that swap; the stage has not run since. The last
-signed-off layout is R20 (`55ce4e2`), release 1.1 (tag `v1.1`), of the RTL before the read scheduler's last
-repair. That RTL settles at about 830 requests per 1,000 cycles when one request in ten goes to the word of the
-request before it.
+with the locked limits beside it. Its first recorded sign-off failed LVS, parasitics and DRC, on nets that the ECO
+stage had left without wires and on wires that it had written after extraction without the router's patches
+(record R22). With `flow/eco.tcl` at `7f8b989` the ECO stage reran on R22's final database to setup at SS +4.9 ps
+and hold at FF +8.6 ps on the flow's extraction, and `signoff run --only drc,lvs` on that build passed both; the
+full `make signoff` on it has not run. The last signed-off layout is R20 (`55ce4e2`), release 1.1 (tag `v1.1`), of
+the RTL before the read scheduler's last repair. That RTL settles at about 830 requests per 1,000 cycles when one
+request in ten goes to the word of the request before it.
 
 The RTL carries three repairs made after R18's sign-off:
 
@@ -58,10 +58,10 @@ another run. R22's flow figures for main's RTL are in its record.
 
 ## Open items
 
-- Main's RTL is not signed off (record R22). The ECO stage's fix is not yet run; the next run can start from
-  R22's final database, or from synthesis on a clean clone.
+- Main's RTL is not signed off (record R22). R22's ECO build at `7f8b989` passed DRC and LVS alone; the full
+  `RECORD=1 make signoff` on it, or on a clean clone from synthesis, is the next step.
 - Timing is thin: R22's final database read -16.8 ps at `address_table.link_entry[0]`, through the index encode of
-  the read grant, and +5.1 ps after the ECO's Vt swaps; R20 signed off at +7.0 ps. The scheduler's paths start with
+  the read grant, and +4.9 ps after the ECO's Vt swaps; R20 signed off at +7.0 ps. The scheduler's paths start with
   a decode of the pushed entry that a one-hot register would remove; not tried.
 - The bound of the interface's row "issue window full" is argued from the read order, not proved, and assumes that
   the window does not fill while the word waits. `+test=fresh_stream` checks it on streams without gaps or repeated
