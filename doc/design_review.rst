@@ -301,4 +301,4 @@ the read scheduler, so they were reviewed in the same way.
      - In such a cycle the round-robin grant reads another word, with the room above the last four entries. The
        oldest fresh word keeps its priority, and the bound of the interface's row "issue window full" now counts the
        younger ops that this lets pass.
-     - ``+test=fresh_stream +seed=10``, its rate at the end and its bound
+     - ``+test=fresh_stream +seed=10``, its rate at the end and its bound; run R23 (the layout, SIGNOFF PASS)

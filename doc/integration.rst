@@ -11,23 +11,21 @@ specified in *Babusar-AFE interface*.
 Status
 ======
 
-These notes describe release 1.1 (tag ``v1.1``), whose layout is run R20 (record R20): ``RECORD=1 make signoff`` on a clean
-checkout of ``55ce4e2``, with the locked limits beside it. Its sign-off gives SIGNOFF PASS, with every own check
-passing: setup at SS +7.0 ps, hold at FF +5.3 ps, routing, DRC and LVS clean, 75.96 mW on the sustained workload at
-TT and an IR drop of 1.64% (VDD) and 1.23% (VSS). ``signoff run --release`` on the same build gave SIGNOFF PASS as well. Its RTL carries the read order of fresh words
-and the outstanding slot repaired after run R18.
+These notes describe main's layout, run R23 (record R23): ``RECORD=1 make signoff`` on a clean checkout of
+``42e1fe6``, with the locked limits beside it. Its sign-off gives SIGNOFF PASS, with every own check passing: setup
+at SS +5.0 ps, hold at FF +8.4 ps, routing, DRC and LVS clean, 76.30 mW on the sustained workload at TT and an IR
+drop of 1.14% (VDD) and 1.49% (VSS). Its RTL carries the read order of fresh words, the outstanding slot repaired
+after run R18, and the read scheduler's repair for a read port left idle when one request in ten goes to the word
+of the request before it.
 
-Release 1.1 has a fault of the read scheduler: with one request in ten to the word of the request before it, it
-settles at about 830 requests per 1,000 cycles instead of one per cycle. Run R22 (record R22) lays out main's RTL,
-which repairs it. Its first sign-off failed on the ECO stage's wires; the repaired ECO stage's build passed DRC and
-LVS alone, and the full sign-off on it has not run, so these notes are not brought to it. Its ports, outline, pins, macro positions and grid are those of R20.
-
-Release 1.0 (run R14) is of the RTL before those repairs, and is not signed off: its one-pass route left 30,736
-violations, and its views carry two faults of the flow that later runs repaired, the tree's buffers without supply
-nets in the netlists and one functional input moved by the scan restitch (record R14).
+Release 1.1 (tag ``v1.1``, run R20) has the same ports, outline, pins, macro positions and grid, and the RTL before
+the last of those repairs, which settles at about 830 requests per 1,000 cycles on that traffic. Release 1.0 (run
+R14) is of the RTL before all three, and is not signed off: its one-pass route left 30,736 violations, and its
+views carry two faults of the flow that later runs repaired, the tree's buffers without supply nets in the
+netlists and one functional input moved by the scan restitch (record R14).
 
 The macros' timing view is typical only, so every figure on a path that touches a macro is an estimate (see
-Macros). Every figure below is from R20 (its sign-off report, flow reports and views) unless another run is named.
+Macros). Every figure below is from R23 (its sign-off report, flow reports and views) unless another run is named.
 
 Outline
 =======
@@ -59,7 +57,7 @@ Pins
 
 Every signal pin sits on the die edge and is 0.4 um deep. North pins alternate between M5 and M7, west pins between
 M4 and M6. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um. The positions below are read from the
-LEF of R20's views (they are the same in every run since R10).
+LEF of R23's views (they are the same in every run since R10).
 
 North edge
 ----------
@@ -166,36 +164,36 @@ and the spread of the port registers around that mean:
    :header-rows: 1
    :widths: 22 13 13 13 39
 
-   * - figure (R20 sign-off)
+   * - figure (R23 sign-off)
      - SS
      - TT
      - FF
      - limit
    * - ``clk`` mean arrival at the registers (ps)
-     - 452.5
-     - 330.1
-     - 263.7
+     - 460.6
+     - 345.5
+     - 280.6
      -
    * - ``clk`` port registers, largest offset from the mean (ps)
-     - 24.4
-     - 20.1
-     - 17.8
-     - 62.5, over 548 port registers
+     - 39.7
+     - 26.0
+     - 18.9
+     - 62.5, over 549 port registers
    * - ``cfg_clk`` mean arrival at the registers (ps)
      - 103.9
-     - 74.6
-     - 58.4
+     - 74.8
+     - 58.7
      -
    * - ``cfg_clk`` port registers, largest offset from the mean (ps)
-     - 2.4
-     - 2.2
-     - 2.1
+     - 3.0
+     - 2.8
+     - 2.7
      - 500, over 45 port registers
 
-The sign-off reports 68.8 ps of clock skew and a clock slew of 40.8 ps at worst at TT (limit 60 ps). The Liberty
-view written from R20's database gives, at SS, ``clk`` a clock tree path of 322.9 ps (min, rise) to 453.6 ps
-(max, fall) and ``cfg_clk`` 63.9 to 79.0 ps, and at FF ``clk`` 205.8 to 283.2 ps and ``cfg_clk`` 43.0 to
-50.8 ps. These spans include the 5% OCV.
+The sign-off reports 82.6 ps of clock skew and a clock slew of 39.3 ps at worst at TT (limit 60 ps). The Liberty
+view written from R23's database gives, at SS, ``clk`` a clock tree path of 375.9 ps (min, rise) to 526.2 ps
+(max, fall) and ``cfg_clk`` 63.9 to 80.4 ps, and at FF ``clk`` 235.7 to 309.0 ps and ``cfg_clk`` 42.8 to
+52.1 ps. These spans include the 5% OCV.
 
 Port budgets
 ============
@@ -301,7 +299,7 @@ them. Against the block's netlist they reproduce the sign-off's budgets. Against
 from the clock pin, an input budget B corresponds to an input delay of B plus the mean arrival at that corner, and
 an output budget B to an output delay of B minus it.
 
-Timing at the ports in R20's sign-off:
+Timing at the ports in R23's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +310,17 @@ Timing at the ports in R20's sign-off:
      - TT (ns)
      - FF (ns)
    * - output setup, worst (``scan_out[5]``)
-     - +0.199
-     - +0.312
-     - +0.376
-   * - output hold, worst (``rmw_data[149]``)
+     - +0.231
+     - +0.332
+     - +0.392
+   * - output hold, worst (``rmw_data[155]``)
      - +0.065
      - +0.040
-     - +0.025
+     - +0.028
    * - reset recovery (``rst_n``)
-     - +1.168
-     - +1.198
-     - +1.210
+     - +1.154
+     - +1.189
+     - +1.204
 
 Resets
 ======
@@ -366,7 +364,7 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the chains s
    * - chain
      - clock
      - ports
-     - flops (R20)
+     - flops (R23)
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]`` to ``scan_out[n]``
@@ -378,14 +376,14 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is high while the chains s
 
 The chains hold 21,686 of the block's 21,692 flops. The other six, in the reset synchronisers, have an asynchronous
 reset and stay off the chains. The chains are stitched by location after placement and again by clock leaf after
-the tree, so their order is not fixed and a test pattern set must be generated from the final netlist. R20's scan
+the tree, so their order is not fixed and a test pattern set must be generated from the final netlist. R23's scan
 shift check passed through all eight chains, and its final netlist equals the RTL in every register (the sign-off's
 ``rtl`` and ``equiv`` checks).
 
 The tester may change ``scan_en`` at most once per shift cycle, within the 4,000 ps budget after the clock edge.
 The ``shift`` constraints leave ``scan_en`` free and time its tree to every SE pin within the rest of that 10 ns
-cycle. In R20's sign-off (``shift``, SS) the worst setup path in ``shift`` runs from ``scan_en`` to
-``sequence_queue.age_rows[21].older_column[10]``'s SE pin with 4.436 ns of slack (4.841 ns at TT, 5.041 ns at
+cycle. In R23's sign-off (``shift``, SS) the worst setup path in ``shift`` runs from ``scan_en`` to
+``sequence_queue.age_rows[21].older_column[5]``'s SE pin with 2.786 ns of slack (3.582 ns at TT, 4.022 ns at
 FF), and no pin is over the slew limit at any corner.
 
 Supplies
@@ -421,7 +419,7 @@ analysed at, these feed points, which are integration requirements:
   120 points on VDD and 104 on VSS.
 
 The static drop limit is 2% per rail, counted from these points down to the cells. The drop from the package to
-the bumps belongs to the chip's share of the budget. R20's sign-off IR check (TT, 0.7 V, the sustained workload on
+the bumps belongs to the chip's share of the budget. R23's sign-off IR check (TT, 0.7 V, the sustained workload on
 the final netlist) read:
 
 .. list-table::
@@ -433,13 +431,13 @@ the final netlist) read:
      - share of the 2%
      - worst point
    * - VDD
-     - 11.5 mV (1.64%)
-     - 82%
-     - ``hold23206``, a delay cell at (2.46, 96.93) um
+     - 8.0 mV (1.14%)
+     - 57%
+     - ``place15238``, a buffer at (132.03, 47.79) um
    * - VSS
-     - 8.6 mV (1.23%)
-     - 61%
-     - ``hold20838``, a delay cell at (37.94, 73.98) um
+     - 10.4 mV (1.49%)
+     - 74%
+     - ``hold19006``, a delay cell at (37.77, 71.82) um
 
 The core's M7 straps are one of each rail every 10.8 um, with one cut a layer in the rail stacks (the flow's grid
 from commit ``eb007e3`` on); the M8 and M9 straps are those above. The macros are counted at estimated powers, so
@@ -448,8 +446,8 @@ the drop is an estimate as well.
 Power
 =====
 
-R20's sign-off power check took the activity of the testbench's sustained workload (one request, one RMW and one
-response per cycle, 3,872 ns) and computed power in ``func`` at TT on the final netlist. The run used 294.1 nJ:
+R23's sign-off power check took the activity of the testbench's sustained workload (one request, one RMW and one
+response per cycle, 3,872 ns) and computed power in ``func`` at TT on the final netlist. The run used 295.5 nJ:
 
 .. list-table::
    :header-rows: 1
@@ -460,13 +458,13 @@ response per cycle, 3,872 ns) and computed power in ``func`` at TT on the final 
    * - macros
      - 44.18
    * - combinational
-     - 11.48
+     - 11.69
    * - sequential
-     - 11.95
+     - 11.94
    * - clock tree
-     - 8.36
+     - 8.50
    * - total
-     - 75.96
+     - 76.30
 
 Leakage is 1.75 mW of the total. The activity comes from a simulation without cell delays, so glitch power is left
 out. The macro power is what the macros' Liberty and the specification's assumed power state, and is an estimate.
@@ -521,7 +519,7 @@ The macros come from the memory release, which withdraws ``fakeram_256x128`` and
   that touches a macro (the read paths, the macro inputs, and the block's Liberty arcs through them) is an
   estimate.
 * The platform has no layout for them, so the block's GDS holds them as empty cells. The chip must merge the
-  released layouts at these instances, and R20's DRC and LVS took them as black boxes by their LEF pins.
+  released layouts at these instances, and R23's DRC and LVS took them as black boxes by their LEF pins.
 * Their clock pins are sinks of the ``clk`` tree, balanced with the registers.
 
 Hand-off views
@@ -559,16 +557,16 @@ took the slow clock-to-output. The ports' driving cell is left out of them, sinc
 every arc, clock pins included. The SDC views keep it.
 
 The SPEF comes from OpenROAD's extraction with the platform's rules, which is how the sign-off extracts. ASAP7 has
-one set of rules, so both files hold the same parasitics. In R20 each differs from the sign-off's SPEF (SS, TT and
+one set of rules, so both files hold the same parasitics. In R23 each differs from the sign-off's SPEF (SS, TT and
 FF alike) only in its date line.
 
-In the SDC views of R20 the reference registers are ``address_table.entries[46].stored_address[32]`` for ``clk``
-and ``register_port.request_index[0]`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own, so a port path timed
+In the SDC views of R23 the reference registers are ``address_table.entries[0].stored_head[7]`` for ``clk`` and
+``register_port.request_index[2]`` for ``cfg_clk``. The sign-off picks its reference at each corner on its own, so a port path timed
 with the views can differ slightly from the sign-off's figure. The macro derates appear twice in the SDC views,
 once for each corner's copy of the macro libraries.
 
-In R20, ``make signoff`` built the views from a clean checkout (OpenROAD at 8 threads, the sessions one after the
-other, times from the logs' dates):
+In R23, ``make signoff`` built the views from a clean checkout (OpenROAD at 8 threads, the sessions one after the
+other, times from the modification times of the GDS and the session logs):
 
 .. list-table::
    :header-rows: 1
@@ -579,13 +577,13 @@ other, times from the logs' dates):
      - time
    * - ``slow``
      - SPEF, Liberty, netlists, LEF
-     - 2 min 47 s
+     - 1 min 50 s
    * - ``fast``
      - SPEF, Liberty
-     - 2 min 40 s
+     - 1 min 41 s
    * - ``func``, ``shift``
      - SDC
-     - 2 min 6 s, 2 min 8 s
+     - 1 min 26 s, 1 min 29 s
    * - ``make views`` in all, after the GDS
      -
-     - 9 min 41 s
+     - 6 min 26 s

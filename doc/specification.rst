@@ -819,8 +819,8 @@ a smaller return queue) that the requirements do not allow, so the block stays a
 planned size for sign-off is 100,000 cells.
 
 The age matrix of the fresh words, added to the read scheduler after the freeze, costs 2,016 flops and the AND-OR
-terms of its grant. The netlist then has 92,413 cells at synthesis (the sign-off's count in run R20, against 85,414 in
-R18), and its cells start at 58.5% of the frozen outline.
+terms of its grant. With the read scheduler's later repairs the netlist has 92,650 cells at synthesis (the
+sign-off's count in run R23, against 85,414 in R18), and its cells start at 58.6% of the frozen outline.
 
 SLVT cells must be at most 25% of all cells, and LVT is the base. Scan, clock
 gates, 5% OCV and the uncertainty are included from the first placed run.

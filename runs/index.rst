@@ -378,6 +378,16 @@ the stage did not produce the figure.
        ``7f8b989``
      - 13,659
      - 92,662
+   * - R23
+     - ``42e1fe6`` (main's RTL, as R22)
+     - a clean clone: ``RECORD=1 make signoff`` from synthesis, SIGNOFF PASS with every own check passing
+     - +5.0 (sign-off; final -17.0)
+     - 0 (sign-off)
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 after seven passes (router), 0 after the ECO's reroute, 0 in the sign-off's DRC
+     - 13,659
+     - 92,662 (92,650 in the sign-off's count)
 
 Records:
 
@@ -420,6 +430,8 @@ Records:
   split head select after R21's placement, the layout from synthesis to a sign-off that failed on the ECO stage's
   wires, and the ECO stage's two faults (repair_timing's trial swaps drop wires; the database was written after
   extraction) with the runs that found and repaired them.
+- ``r23_signoff.rst``: main's RTL from a clean clone through the mended ECO stage to SIGNOFF PASS, with the
+  figures against R20.
 
 RTL freeze
 ==========
